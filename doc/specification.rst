@@ -239,3 +239,113 @@ Mode     Period   ``scan_en``  Use
 func     889 ps   0            Normal operation
 shift    10 ns    free         Scan shift at 100 MHz on the same pin
 ======== ======== ============ ==========================================
+
+In ``func`` the constraints hold ``scan_en`` at 0. In ``shift`` it is left
+free with the 400 ps budget, so that its paths to every scan-enable pin and
+every clock-gate test pin are timed for setup and hold at the end of a shift.
+
+Floorplan
+---------
+
+The macros set the outline. Their area is 25,281 um2 (16 of 16.72 x 84.0 um
+and 4 of 16.72 x 42.0 um). With about 9,000 um2 of logic, a starting
+utilization of 53% (cells and macros over the core) gives a core of about
+64,700 um2. The outline is fixed from the measured netlist at the first
+synthesis (see RTL freeze below).
+
+::
+
+   north  |  FE  | bank1 | bank3 | mt0 | bank5 | bank7 |
+          | port |--------------- spine ---------------|
+   west   | regs |  ADDR out, merge, MATCH, UPDATE, queue |
+          |      |---------------------------------------|
+   south  |      | bank0 | bank2 | mt1 | bank4 | bank6 |
+                clk, rst_n, evt_*, scan_* on the south edge
+
+- Two macro rows, north and south, with a horizontal spine between them. The
+  merge, MATCH, UPDATE and the write-back queue sit in the middle of the
+  spine between the member tables, so the farthest bank is two columns away.
+- A bank is two 256x128 macros whose pin edges face a shared vertical
+  channel, in which the bank's BANK and READ registers are placed. In the
+  north row the west macro is MY and the east one R0. In the south row they
+  are R180 and MX, so that the read-data pins, which lie in the lowest 37 um
+  of the macro as drawn, face the spine in both rows.
+- A member table is two 256x64 macros side by side facing their own channel,
+  against the spine.
+- The macros block M1 to M4 and have all pins on one vertical edge on M4.
+  Wires cross them on M5 to M7.
+- The front end (port registers, receiver, hash, descriptors) is a strip on
+  the west edge, because the lookup budget leaves about 280 ps inside the
+  block. The lookup links are on the west edge. Clock, reset, events and
+  scan are on the south edge.
+- Bank-local logic is grouped by a placement region for each bank, found
+  from the netlist's connectivity. The density-based clustering of "When
+  Clusters Meet Partitions: New Density-Based Methods for Circuit
+  Decomposition" (sections 3 and 4) is one way to find the groups.
+- Power: M1 and M2 rails, M5 and M6 straps, M5 straps over every macro to its
+  M4 supply pins, and an M7 grid whose straps are the block's supply pins.
+  Signals stay on M1 to M7.
+
+Budgets
+-------
+
+========================= ===================================================
+Budget                    Derivation
+========================= ===================================================
+Clock                     889 ps; uncertainty 27 ps setup and 8 ps hold; 5%
+                          OCV; SS 0.63 V 100 C for setup, FF also for hold
+Lookup ports              889 - 580 - 27 = 282 ps inside the block, so the
+                          port registers sit at the west edge
+Event, scan, reset ports  889 - 400 - 27 = 462 ps inside
+MATCH                     889 - 27 - 50 (clock to output) - 30 (setup) - 44
+                          (5% OCV) = about 738 ps for about 110 ps of wire
+                          from the farthest channel and 500 ps of logic; LVT
+                          cells for this cone in both lanes
+Macro read                218 ps in the view plus 10% derate = 240 ps into the
+                          READ register in the same channel
+Latency                   9 edges from the port register to the result
+                          register, 9 cycles allowed
+Cursor walk               512 old-table reads and up to 2,048 row operations;
+                          four operations in flight for about six cycles each
+                          give at most 0.67 rows a cycle, so at least 3,100
+                          cycles; bank conflicts bring the plan to 4,000 to
+                          5,000 cycles, against 8,000 allowed
+Write buses               one lookup write a cycle at most; two buses of one
+                          row a cycle each leave the cursor at least one write
+                          a cycle at any write share
+IR drop                   3% per rail, with 2.0 mW per 256x128 macro and
+                          1.2 mW per 256x64 (36.8 mW for the 20 macros)
+Vt                        SLVT at most 35% of cells
+Size                      about 48,000 cells; ``PATHS`` set after the first
+                          count
+========================= ===================================================
+
+The macros' single Liberty view asks 50 ps of hold at every corner, which a
+scan flop driving one pin misses by about 10 ps at FF. The macros' clock
+pins therefore join the register tree after clock tree synthesis on a tap
+about 30 ps earlier than the bank-channel registers, which also adds 30 ps
+to the READ stage.
+
+Verification
+------------
+
+- The reference model (``tb/mesolite_ref_model.sv``) is the bench's
+  scoreboard. It predicts every result in order and has no cycle timing: it
+  checks each member against the source that the result names, and takes
+  the end of a walk from the event stream.
+- The bench is written from this specification and the interface document.
+  Its workload run sends random keys at full rate with an eighth of new flows
+  and an eighth of closes while a path that owns all 2,048 buckets migrates,
+  and prints ``FIGURE lookup_rate_pct``, ``FIGURE walk_cycles`` and ``FIGURE
+  latency_cycles``. A run that forces bubbles prints no latency figure.
+- The bench, the project's own simulations and sign-off use write-through
+  models of both macros, since the kit's models OR each write into the old
+  word.
+- Two Murphi models check the migration messages and the row-update
+  pipeline with its newest-copy selection and write-back queue. Their
+  findings are listed under Protocol models below.
+- The project's own scripts cover a scan shift through every chain, a
+  four-state simulation in which no control output is unknown after reset,
+  the SLVT share, utilization, clock skew and insertion delay, and the
+  floorplan (pin sides, macro orientation, keep-outs, chains, routing
+  layers).

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan followed
+(rows S1 to S6). Each row gives the failing case, its severity, the fix now
+in the specification or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An insert queues row R. A lookup of the same flow three cycles later
+       chooses the queue entry, the queue writes R and reuses the entry
+       before the lookup's MATCH, the lookup misses, and a new-flow lookup
+       erases the flow.
+     - high
+     - A queue entry is not written or freed while an operation on its row
+       is between ADDR and MATCH.
+     - Row-pipeline model; bench ``same_set`` (insert then lookup at gaps of
+       0 to 8 cycles, bank otherwise idle)
+   * - R2
+     - The cursor starts row R as a lookup of R is at ADDR. The lookup reads
+       R unstamped, inserts, and its row overwrites the stamps.
+     - medium
+     - Both lanes are ordered by BANK edge and each takes the newest copy,
+       including the other lane's MATCH register, so neither overwrites the
+       other.
+     - Row-pipeline model; bench ``same_set`` (stamps against inserts and
+       closes on one row in every relative cycle)
+   * - R3
+     - With the member-table macro chosen by bucket[10], a path of 1,024
+       buckets or fewer keeps every lookup in one macro, and the cursor never
+       gets an old-table read.
+     - high
+     - Macro is bucket[0], row bucket[10:3], lane bucket[2:1].
+     - Bench ``same_set`` (walk while all traffic stays in one half of the
+       bucket space)
+   * - R4
+     - "Miss, not new" returns old[b] while the path migrates, and the model
+       learns the walk's end only from the event, later, so results disagree
+       at every walk end.
+     - high
+     - The result names the member's source. The model checks the member for
+       that source and that old-table answers stop before the event.
+     - Bench ``workload`` and ``events``
+   * - R5
+     - In the cycles after an accepted migrate of p, a migrate of q or an
+       old-table write in p's range is accepted because the walk has not
+       started.
+     - high
+     - Migrate answers busy while any path migrates or a walk-complete event
+       waits; check and flip at HASH; old-table writes into a migrating
+       path's range answer busy.
+     - Migration model; bench ``config`` and ``events``
+   * - R6
+     - With two cursor rows in the queue, each held about five cycles, the
+       walk takes 5,000 to 8,000 cycles, and more at half the lookups
+       writing.
+     - medium
+     - Four cursor entries counted apart, old-table prefetch, and two write
+       buses (S2).
+     - Bench ``workload`` and ``heavy_write`` (``walk_cycles``)
+   * - R7
+     - Macro output, wire from the farthest bank and the MATCH logic exceed
+       889 ps.
+     - medium
+     - READ register in every bank channel, LVT for the MATCH cone.
+     - Placed and routed timing at SS; worst MATCH paths in each run record
+   * - R8
+     - Gated register groups get no clock edge during reset and come out of
+       it with random contents.
+     - medium
+     - Gate enable is the group's enable or the internal reset.
+     - Gate-level runs from random and all-ones starts; four-state
+       simulation after reset
+   * - R9
+     - The kit's macro models OR each write into the old word, so a closed
+       way stays valid in simulation.
+     - medium
+     - Write-through models of both macros for the bench, the four-state run
+       and sign-off.
+     - Four-state simulation; bench ``same_set`` (close then lookup)
+   * - R10
+     - A new-flow lookup on an unconfigured path inserts into set 0 and
+       takes another path's member.
+     - medium
+     - Disabled path or ID out of range answers ERROR, writes nothing and
+       raises no event.
+     - Bench ``config``
+   * - R11
+     - A member-table read needs 64 bits of answer data.
+     - medium
+     - MEMBER_READ returns half a word (two buckets).
+     - Bench ``config``
+   * - R12
+     - The macros' 50 ps hold requirement at FF makes repair add thousands of
+       delay cells.
+     - low
+     - Macro clock pins on a tap about 30 ps earlier than the channel
+       registers.
+     - Hold at FF in each routed run; delay-cell count in the run record
+   * - R13
+     - Read pins in the lowest 37 um of a macro sit at the die edge in the
+       south row; stacked member tables face no channel.
+     - low
+     - South row placed R180 and MX; member tables side by side facing a
+       channel.
+     - Floorplan check script; worst MATCH path in the run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Four busy flows of the migrating path in four banks keep a lookup in
+       flight on each of their rows, and the cursor may not start a row with
+       a lookup in flight, so the walk never ends. One flow at full rate
+       does the same by holding its bank.
+     - high
+     - The cursor may start a row with lookups in flight (the newest-copy
+       rule orders them). A lookup of a waiting bucket of the cursor's head
+       group stamps the row itself and the cursor counts the bucket as
+       issued.
+     - Row-pipeline model (walk ends under a lookup every cycle); bench
+       ``same_set`` (one flow every cycle, four flows in turn)
+   * - S2
+     - With one write bus and most requests writing, the cursor gets too few
+       writes and the walk exceeds 8,000 cycles.
+     - medium
+     - Two write buses, one for the south banks and one for the north banks.
+       The walk bound is stated for any write share.
+     - Bench ``heavy_write`` (``walk_cycles``)
+   * - S3
+     - A copy chosen at ADDR cannot serve a request that follows one still
+       undecided on the same row, and the first rule lets an entry chosen
+       through the pipeline be freed.
+     - high
+     - The copy is chosen in the cycle before MATCH from the MATCH register
+       of the operation one ahead, the queue (counting the entry that enters
+       in that cycle) and the macro. The queue rule applies to every
+       operation between ADDR and MATCH.
+     - Row-pipeline model; bench ``same_set`` (gaps of 0 to 8 cycles)
+   * - S4
+     - With eight lookup entries, random new flows force bubbles about once
+       in 70 cycles, and cursor writes can delay lookup rows.
+     - medium
+     - Sixteen lookup entries beside the cursor's four; a bus writes lookup
+       rows before cursor rows.
+     - Bench ``heavy_write`` (``lookup_rate_pct``, BUBBLES stays 0)
+   * - S5
+     - Changes of ``scan_en`` are timed in neither mode, so a late fall at
+       the end of a shift is never checked.
+     - medium
+     - ``shift`` leaves ``scan_en`` free with its 400 ps budget, so its
+       paths to scan-enable and clock-gate test pins are timed.
+     - Sign-off timing in ``shift`` at every corner
+   * - S6
+     - A lookup that read ``migrating`` as 1 just before the walk ended
+       returns an old-table answer after the walk-complete event.
+     - high
+     - The event enters the FIFO only when no request that read
+       ``migrating`` as 1 remains between HASH and OUT.
+     - Migration model; bench ``workload`` and ``events`` (model rejects an
+       old-table answer after the event)
