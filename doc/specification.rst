@@ -108,9 +108,10 @@ still the newest, in the queue or in the macro.
 Three rules keep that choice valid:
 
 - A queue entry is not written to its bank, and not freed, while an
-  operation on the same row is at ADDR, BANK, SRAM, READ or MATCH on either
-  lane. Until MATCH the operation may need the entry; at MATCH it would
-  merge into an entry that is leaving.
+  operation on the same row holds the ADDR, BANK, SRAM, READ or MATCH
+  register of either lane. Until its MATCH logic has run the operation may
+  need the entry, and from the MATCH register it merges into the queue at the
+  next edge, which must not be the edge on which the entry leaves.
 - A queued write is issued at least one cycle before any later read of the
   same row reaches its bank, because a write and a read of one bank never
   share a cycle and the read's select is made after the write has left the
@@ -181,9 +182,12 @@ Walk end
 The walk ends when every bucket has been issued and every such operation has
 left UPDATE, so every stamp is in a MATCH register, the queue or the macro.
 The cursor then clears ``migrating``. Requests that read ``migrating`` as 1 are
-still in flight; each carries that bit to OUT. The walk-complete event enters
-the event FIFO once no such request is left between HASH and OUT, and the
-FIFO has space. Until then a MIGRATE answers BUSY.
+still in flight, and each carries that bit to OUT. The walk-complete event
+enters the event FIFO no earlier than the cycle after ``migrating`` clears,
+once no request that carries the bit is left in the HASH, ADDR to UPDATE or
+OUT registers, and the FIFO has space. Until then a MIGRATE answers BUSY.
+Pushing on the clearing edge itself would miss the request that is hashed in
+that cycle (see Protocol models).
 
 Front end
 ---------
@@ -349,3 +353,52 @@ Verification
   the SLVT share, utilization, clock skew and insertion delay, and the
   floorplan (pin sides, macro orientation, keep-outs, chains, routing
   layers).
+
+Protocol models
+---------------
+
+Two Murphi models were checked before the row pipeline's RTL was trusted.
+``make model`` runs both (outside CI) with the rumur model checker.
+
+``model/migration.m`` holds the control plane, the hash-stage decisions, a
+short pipeline that carries the ``migrating`` bit to the result, the walk
+and the event FIFO. It checks that every answer is the one the control plane
+expects, that at most one walk runs, that every accepted MIGRATE gets exactly
+one WALK_DONE, that no old-table write inside a migrating range is accepted,
+that no old-table result of a path arrives after its WALK_DONE, and that no
+state is stuck. It found one fault in an earlier wording of the walk end: if
+the event may enter the FIFO on the edge that clears ``migrating``, a lookup
+hashed in that cycle returns an old-table result after the event. The rule
+above now says the cycle after, and the bench case
+``tests/cases/walk_done_after_old_result.txt`` repeats the sequence.
+
+It leaves out: the stages from ADDR to MATCH (folded into one register), an
+event FIFO deeper than two, more than two paths, descriptor fields other than
+enable, member values and overflow payloads, and fairness of the traffic
+(liveness is shown on some path, not on every one).
+
+``model/row_pipeline.m`` holds one bank of two rows and two ways, both lanes
+stage by stage, the newest-copy choice, a queue of two lookup entries and
+one cursor entry, the bubble rule, the cursor limit and the lookup stamp. At
+every MATCH it compares the chosen copy with a sequential shadow of the
+table, and it checks that no change is lost, that operations leave in order,
+that a read and a write of one row never share a cycle, that the walk stamps
+every open flow and that the queue drains and the walk ends. Taking out the
+one-ahead bypass makes it fail at once. No fault was found.
+
+It leaves out: plain lookups (a new-flow lookup of a present flow stands in,
+since plain lookups took the model past five minutes), more than one bank, so
+queue capacity and collisions of three or more writing operations are not
+explored, set-full, the member tables and old-table prefetch, and the walk
+start. The walk-end claim covers traffic on the cursor's own rows. A flow on
+another row of the same bank at every cycle would starve the cursor, which
+random keys do not produce.
+
+Decisions the models made explicit:
+
+- Stage names are the registers that close them, so the first queue rule
+  covers the MATCH register and not UPDATE.
+- An entry that leaves on the edge where an operation of its row would merge
+  counts as gone; the rule above prevents that edge.
+- The bubble counts operations from BANK through MATCH that may write.
+- A held operation keeps its lookup-stamp mark.
