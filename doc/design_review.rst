@@ -139,9 +139,17 @@ Second review
      - The cursor may start a row with lookups in flight (the newest-copy
        rule orders them). A lookup of a waiting bucket of the cursor's head
        group stamps the row itself and the cursor counts the bucket as
-       issued.
-     - Row-pipeline model (walk ends under a lookup every cycle); bench
-       ``same_set`` (one flow every cycle, four flows in turn)
+       issued. A lookup or close one BANK edge behind one of the same bucket
+       reads neither its bank nor the member tables and takes the row and
+       member words of the operation ahead, so a flow looked up every cycle
+       leaves its bank and member-table macro to the cursor. Traffic that
+       reads one bank or one member-table macro in every cycle with changing
+       rows still stops the walk; giving the cursor a slot would stall a
+       lookup, which the requirements forbid, so this stays open.
+     - Row-pipeline model (walk ends under traffic on the cursor's own rows;
+       the model has one bank, so it does not show the bank-level case);
+       bench ``same_set`` (one flow every cycle: walk of 256 buckets in 385
+       cycles; four flows in turn: 614 cycles)
    * - S2
      - With one write bus and most requests writing, the cursor gets too few
        writes and the walk exceeds 8,000 cycles.

@@ -47,8 +47,8 @@ Edge  Stage  Place          Work ending at this edge
 E1    IN     west edge      Port registers; receiver FIFO with bypass
 E2    HASH   west           CRC-32C, descriptor read, decode, migrate check and
                             flip, descriptor commands, status reads
-E3    ADDR   spine head     Bucket, bank, row; lookup-stamp check; bubble
-                            decision
+E3    ADDR   spine head     Bucket, bank, row; same-bucket check; lookup-stamp
+                            check; bubble decision
 E4    BANK   bank channels  Bank arbitration; address, enables and write data
                             registered beside the macros
 E5    SRAM   macros         Macros sample; read data about 240 ps later
@@ -86,6 +86,15 @@ Banks 0, 2, 4 and 6 (the south row) share write bus 0, and banks 1, 3, 5
 and 7 (the north row) write bus 1. Each bus writes one row a cycle, so up to
 two queued rows are written each cycle, into any free bank and not only in
 queue order.
+
+A lookup or close one BANK edge behind a lookup or close of the same bucket
+reads neither its bank nor the member tables. Its newest copy is always the
+MATCH register of the operation ahead, and it takes the member words that
+operation used. A flow looked up every cycle therefore leaves its bank to
+queue writes and cursor reads of other rows, and its member-table macro to
+the cursor's old-table reads. The cursor does not issue the bucket of such an
+operation while it is at ADDR, so two operations on one set still never share
+a stage.
 
 Newest copy
 -----------
@@ -168,13 +177,13 @@ its place at UPDATE.
 Lookup stamp
 ~~~~~~~~~~~~
 
-A flow looked up every cycle holds its bank, and the cursor's read of that
-bucket would wait for as long as the traffic lasts. So a lookup-lane
-operation of the walking path at ADDR whose bucket is one of the head group's
-waiting buckets takes that bucket over: it is marked to stamp, and the cursor
-counts the bucket as issued. At MATCH the operation stamps the row with the
-old[b] it reads itself, then acts as a lookup. It may write and is counted
-as such for the bubble rule.
+A flow looked up every cycle keeps an operation on its bucket at ADDR, and
+the cursor's read of that bucket would wait for as long as the traffic lasts.
+So a lookup-lane operation of the walking path at ADDR whose bucket is one of
+the head group's waiting buckets takes that bucket over: it is marked to
+stamp, and the cursor counts the bucket as issued. At MATCH the operation
+stamps the row with its own old[b], then acts as a lookup. It may write and
+is counted as such for the bubble rule.
 
 Walk end
 ~~~~~~~~
@@ -389,10 +398,10 @@ one-ahead bypass makes it fail at once. No fault was found.
 It leaves out: plain lookups (a new-flow lookup of a present flow stands in,
 since plain lookups took the model past five minutes), more than one bank, so
 queue capacity and collisions of three or more writing operations are not
-explored, set-full, the member tables and old-table prefetch, and the walk
-start. The walk-end claim covers traffic on the cursor's own rows. A flow on
-another row of the same bank at every cycle would starve the cursor, which
-random keys do not produce.
+explored, set-full, the member tables and old-table prefetch, the walk
+start, and the same-bucket rule of the bank slots. The walk-end claim covers
+traffic on the cursor's own rows. Lookups that fill one bank in every cycle
+with changing rows would starve the cursor, which random keys do not produce.
 
 Decisions the models made explicit:
 

@@ -47,6 +47,7 @@ module mesolite_addr_stage
   logic     take;
   logic     addr_clock;
   logic     follows;
+  logic     loaded;
 
   // A lookup or close right behind one of the same bucket reads neither its
   // bank nor the member tables. Its row comes from the MATCH register of the
@@ -101,6 +102,16 @@ module mesolite_addr_stage
     addr_members <= hash_op.cfg_members;
   end
 
+  // An op held at ADDR by a bubble is no longer right behind the op it was
+  // compared with, so the follow mark counts only in its first ADDR cycle.
+  always_ff @(posedge clk) begin
+    if (rst_i) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= take;
+    end
+  end
+
   // LOOKUP STAMP
   // Only the walking path can hold desc.migrating, so the flag stands in
   // for a path compare.
@@ -112,6 +123,7 @@ module mesolite_addr_stage
   always_comb begin
     addr_op = addr;
     addr_op.valid = addr_valid;
+    addr_op.follows = addr.follows & loaded;
     addr_op.stamp = addr_may_stamp & in_head_group;
     addr_op.may_write = addr.may_write | addr_op.stamp;
   end

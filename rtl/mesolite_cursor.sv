@@ -15,7 +15,7 @@ module mesolite_cursor
   input  logic [7:0]            bank_busy,      // lookup reads and queue writes
   input  logic                  takeover,
   input  logic [1:0]            takeover_lane,
-  input  logic                  lookup_valid,   // lookup-lane op at ADDR on its row
+  input  logic                  lookup_valid,   // lookup-lane row op leaving ADDR
   input  logic [10:0]           lookup_bucket,
   input  logic [2:0]            cursor_entries,
   input  logic [3:0]            lane_ops,       // cursor ops in BANK, SRAM, READ, MATCH
