@@ -29,20 +29,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mesolite_tb",
-    "files": ["tb/mesolite_ref_model.sv", "tb/mesolite_tb.sv"],
+    "files": [
+      "tb/mesolite_ref_model.sv",
+      "tb/mesolite_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=heavy_write +seed=2",
+      "+test=same_set +seed=3",
+      "+test=half_space +seed=4",
+      "+test=config +seed=5",
+      "+test=events +seed=6",
+      "+test=reset +seed=7",
+      "+test=bubbles +seed=8",
+      "+test=mixed +seed=9",
+      "+test=mixed +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mesolite_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
