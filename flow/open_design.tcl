@@ -1,0 +1,39 @@
+source flow/settings.tcl
+
+set block_name $::env(DESIGN)
+set build $::env(BUILD)
+set reports $::env(REPORT_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+foreach file [concat $::env(SYNTH_LIBERTY) $::env(MACRO_LIBERTY)] {
+  read_liberty $file
+}
+
+# DESIGN
+if {[file extension $::env(PREVIOUS)] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  foreach file [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+    read_lef $file
+  }
+  read_verilog $::env(PREVIOUS)
+  link_design $block_name
+} else {
+  read_db $::env(PREVIOUS)
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CONSTRAINTS
+set mode $::env(MODE)
+read_sdc constraints/$mode.sdc
+set_dont_use $layout_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# TOOL HOOK
+# Settings that only the installed router understands are kept with its command lines.
+set hook [file join $::env(HOOK_DIR) $::env(STAGE).tcl]
+if {[file exists $hook]} {
+  source $hook
+}

@@ -1,0 +1,88 @@
+# DESIGN
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set sram_row_master fakeram_256x128
+set sram_table_master fakeram_256x64
+
+set slvt_limit 0.35           ;# share of cells, taps and end caps aside
+set signal_layers M2-M7        ;# M1 carries the rails, and nothing goes above M7
+set clock_layers M4-M7
+
+# The kit's weakest drives and the flops without a scan twin stay out of repair.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# FLOORPLAN
+set start_utilization 0.53
+set max_aspect_ratio 1.5
+set core_margin 1.08          ;# die edge to core edge
+set channel_width 20.0        ;# between the pin edges of a macro pair
+set front_end_width 45.0      ;# west strip, narrowed if the aspect ratio needs it
+set front_end_min_width 30.0
+set spine_min_height 30.0
+
+# Columns from west to east after the front-end strip, by bank or member table index.
+set north_row {bank1 bank3 table0 bank5 bank7}
+set south_row {bank0 bank2 table1 bank4 bank6}
+
+# MACROS
+# The index is the first digit after the word in the macro's instance path.
+set bank_pattern {bank[^0-9]*([0-7])}
+set table_pattern {(?:member|table|mt)[^0-9]*([01])}
+
+set macro_halo 2.0            ;# rows kept clear around every macro
+
+# PINS
+set west_ports {req_valid req_data* req_credit rsp_valid rsp_data*}
+set south_ports {clk rst_n evt_valid evt_ready evt_data* scan_en scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_clearance 3.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0        ;# narrower row pieces get no taps, so none are kept
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set m6_m7_cut_pitch {0.34 0.08}  ;# wider than the default array, for via spacing on V6
+
+# SCAN FLOPS
+# Plain flop and its scan twin, both with only the inverted output
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_flop_pattern {^SDFHx[1-4]_ASAP7_75t_}
+set scan_enable_port scan_en
+
+# GLOBAL PLACEMENT
+set place_density 0.76
+set cluster_net_limit 16      ;# wider nets take no part in finding the bank clusters
+
+# SCAN CHAINS
+set chain_count 8
+set chain_band_width 12.0     ;# width of the vertical bands that the chains snake through
+
+# REPAIR
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set max_displacement {500 100}
+
+# DETAILED PLACEMENT
+set region_capture 3.0        ;# cells this close beside a bank region join it before legalizing
+
+# REPORTS
+set report_paths 30
