@@ -323,6 +323,11 @@ Cursor walk               512 old-table reads and up to 2,048 row operations;
                           give at most 0.67 rows a cycle, so at least 3,100
                           cycles; bank conflicts bring the plan to 4,000 to
                           5,000 cycles, against 8,000 allowed
+Idle walk                 with no traffic and no row to stamp, four cursor
+                          places give four buckets every five cycles, so a
+                          walk of 2,048 buckets takes 2,560 cycles plus about
+                          40 for its start and end; the bench holds it to
+                          2,600 cycles
 Write buses               one lookup write a cycle at most; two buses of one
                           row a cycle each leave the cursor at least one write
                           a cycle at any write share
@@ -357,6 +362,15 @@ Verification
 - Two Murphi models check the migration messages and the row-update
   pipeline with its newest-copy selection and write-back queue. Their
   findings are listed under Protocol models below.
+- Mutants drawn by the sign-off command that survive the bench are each
+  answered by a better test or by a reason why no port can show them. Of
+  the last draw, five survive: a same-row compare on the cursor lane's MATCH
+  port of one queue entry (the row is then written twice in order, which
+  moves walk times by about 2% and nothing else), two enables that only
+  change ``rsp_data`` while ``rsp_valid`` is low (the interface leaves it
+  free), the address stage's ``clear_done`` qualifier (``hash_valid`` cannot
+  be set while clearing runs) and the reset term of one copy register's
+  clock gate (the register is always written before it is read).
 - The project's own scripts cover a scan shift through every chain, a
   four-state simulation in which no control output is unknown after reset,
   the SLVT share, utilization, clock skew and insertion delay, and the
