@@ -21,7 +21,10 @@ set_reset_inputs rst_n
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages do not change the netlist. They guide the equivalence check.
+set stages $::env(SYNTH_STAGES)
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # OUTPUT
 set reports $::env(REPORT_DIR)
