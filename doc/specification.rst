@@ -264,7 +264,7 @@ The macros set the outline. Their area is 25,281 um2 (16 of 16.72 x 84.0 um
 and 4 of 16.72 x 42.0 um). With about 9,000 um2 of logic, a starting
 utilization of 53% (cells and macros over the core) gives a core of about
 64,700 um2. The outline is fixed from the measured netlist at the first
-synthesis (see RTL freeze below).
+synthesis (see RTL freeze).
 
 ::
 
@@ -425,3 +425,26 @@ Decisions the models made explicit:
   counts as gone; the rule above prevents that edge.
 - The bubble counts operations from BANK through MATCH that may write.
 - A held operation keeps its lookup-stamp mark.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 294aa6e, the last change to ``rtl/``. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+and coverage joins CI.
+
+==================================== ================================
+Item                                 Value
+==================================== ================================
+``PATHS``                            64
+Synthesized cells                    47,119 (14,650 registers)
+Cell area at synthesis               8,063 um2 (scan flops counted)
+Macro area                           25,281 um2
+Die                                  309.312 x 207.120 um, 64,065 um2
+Core                                 307.152 x 204.960 um, 62,954 um2
+Aspect ratio                         1.499
+Starting utilization                 53.0%
+==================================== ================================
+
+The die adds a margin of 1.08 um on each side of the core. The front-end
+strip is 39.95 um wide and the spine 36.96 um high.
