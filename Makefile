@@ -5,6 +5,7 @@ REPORT_DIR = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/own_checks.mk
 
 # KIT
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -13,11 +14,15 @@ VT_FLAVOURS = R L SL
 CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
 ss_file = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_*.lib*))
 SYNTH_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(call ss_file,$(group),$(vt))))
+ff_file = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_FF_nldm_*.lib*)))
+FAST_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(call ff_file,$(group),$(vt))))
 MACRO_LIBERTY = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LEF_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # SYNTHESIS
 SIGNOFF_DIR ?= /opt/signoff
@@ -27,14 +32,14 @@ SYNTH_EFFORT ?= high
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* DFFHQNV* DFFHQNH2V*
 
 export DESIGN BUILD LOG_DIR REPORT_DIR THREADS PLATFORM_DIR HOOK_DIR
-export SYNTH_LIBERTY MACRO_LIBERTY LEF_FILES TECH_LEF CELL_LEF MACRO_LEF
+export SYNTH_LIBERTY FAST_LIBERTY MACRO_LIBERTY LEF_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_GDS LAYOUT_TECH
 export SIGNOFF_DIR RTL_FILES SYNTH_SDC SYNTH_EFFORT DONT_USE_CELLS
 
 # TARGETS
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/clocks_and_ports.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report picture check-floorplan early ci clean-layout FORCE
+.PHONY: all synth floorplan place report picture cts route final handoff route-report check-floorplan early ci clean-layout FORCE
 all: place report picture
 
 synth: $(BUILD)/1_synth.v
@@ -42,6 +47,9 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_4_detail_place.odb
 report: $(REPORT_DIR)/3_5_func_timing.rpt $(REPORT_DIR)/3_5_shift_timing.rpt
 picture: $(BUILD)/3_4_detail_place.png
+cts: $(BUILD)/4_2_shift_hold.odb
+route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so stages follow content and not dates.
@@ -65,9 +73,16 @@ SECTION_3_2_scan_stitch = SCAN CHAINS
 SECTION_3_3_repair = REPAIR
 SECTION_3_4_detail_place = DETAILED PLACEMENT
 SECTION_3_5_timing_report = REPORTS
+SECTION_4_1_cts = CLOCK TREE
+SECTION_4_2_shift_hold = SHIFT HOLD
+SECTION_5_1_global_route = GLOBAL ROUTING
+SECTION_5_2_detail_route = DETAILED ROUTING
+SECTION_6_1_finish = FINISH
+SECTION_6_2_handoff = HANDOFF
 
 $(STAMPS)/settings/%.sha: FORCE
 	@mkdir -p $(dir $@)
+	@test -n "$(SECTION_$*)"
 	@awk -v last="$(SECTION_$*)" '/^# [A-Z][A-Z ]*$$/ { if (seen) exit; if ($$0 == "# " last) seen = 1 } { print }' flow/settings.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -77,11 +92,16 @@ $(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS))
 	SYNTH_NETLIST=$@ $(SYNTHESIZE) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
 
 # LAYOUT
+# The fourth argument sets the environment of a stage, such as its mode, corners and tree.
 define layout_stage
 $(BUILD)/$(1).odb: $(call stamp,flow/$(1).tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/$(2) $(3) $(wildcard $(HOOK_DIR)/$(1).tcl)) $(STAMPS)/settings/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	MODE=func STAGE=$(1) PREVIOUS=$(BUILD)/$(2) $(LAYOUT) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
+	MODE=func $(4) STAGE=$(1) PREVIOUS=$(BUILD)/$(2) $(LAYOUT) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 endef
+
+CORNERS = slow fast
+TWO_CORNERS = CORNERS="$(CORNERS)"
+BEHIND_TREE = $(TWO_CORNERS) CLOCK_TREE=1
 
 $(eval $(call layout_stage,2_1_floorplan,1_synth.v))
 $(eval $(call layout_stage,2_2_macro_place,2_1_floorplan.odb))
@@ -92,15 +112,58 @@ $(eval $(call layout_stage,2_6_scan_swap,2_5_power_grid.odb))
 $(eval $(call layout_stage,3_1_global_place,2_6_scan_swap.odb,flow/bank_regions.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb))
-$(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb))
+$(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb,flow/legalize.tcl))
+$(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl,$(TWO_CORNERS)))
+$(eval $(call layout_stage,4_2_shift_hold,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
+$(eval $(call layout_stage,5_1_global_route,4_2_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_1_finish,5_2_detail_route.odb,,$(BEHIND_TREE)))
 
 # REPORTS
 $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/3_4_detail_place.odb $(wildcard $(HOOK_DIR)/3_5_timing_report.tcl)) $(STAMPS)/settings/3_5_timing_report.sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
+# Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
+ROUTE_STAGES = 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 6_1_finish
+ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
+route-report: $(ROUTE_REPORTS)
+
+define stage_report
+$(REPORT_DIR)/$(1)_$(2)_summary.txt: $(call stamp,flow/stage_report.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/$(1).odb) $(STAMPS)/settings/3_5_timing_report.sha
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	MODE=$(2) $(BEHIND_TREE) STAGE=$(1)_report REPORTED=$(1) PREVIOUS=$(BUILD)/$(1).odb $(LAYOUT) -log $(LOG_DIR)/$(1)_$(2)_report.log flow/stage_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/$(1)_$(2)_report.log; exit 1)
+endef
+$(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(eval $(call stage_report,$(stage),$(mode)))))
+
+# PICTURES
 $(BUILD)/3_4_detail_place.png: $(call stamp,flow/picture.tcl $(BUILD)/3_4_detail_place.odb)
 	IMAGE=$@ LAYOUT_DEF=$(BUILD)/3_4_detail_place.def $(VIEWER) -log $(LOG_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
+
+$(BUILD)/6_final.png: $(call stamp,flow/final_picture.tcl $(BUILD)/6_1_finish.odb)
+	IMAGE=$@ LAYOUT_DEF=$(BUILD)/6_final.def $(VIEWER) -log $(LOG_DIR)/final_picture.log flow/final_picture.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
+
+# GDS
+# The kit's cell layouts are read where they lie. The macros have no layout in the kit and stay empty.
+$(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_1_finish.odb $(STREAM_SCRIPT))
+	$(STREAM) > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
+
+# HANDOFF
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/6_1_finish.odb) $(STAMPS)/settings/6_2_handoff.sha
+	@mkdir -p $(LOG_DIR) $(HANDOFF)
+	MODE=func $(BEHIND_TREE) STAGE=6_2_handoff PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) $(LAYOUT) -log $(LOG_DIR)/6_2_handoff.log flow/6_2_handoff.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_2_handoff.log; exit 1)
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF)/$(DESIGN).lef
+
+# One session for each corner, so that neither view takes the other's delays.
+$(HANDOFF)/$(DESIGN)_%.lib: $(call stamp,flow/6_3_timing_view.tcl flow/open_design.tcl $(CONSTRAINTS) constraints/view.sdc $(HANDOFF)/$(DESIGN).lef) $(STAMPS)/settings/6_2_handoff.sha
+	MODE=view CORNERS=$* CLOCK_TREE=1 STAGE=6_3_timing_view PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) VIEW_CORNER=$* $(LAYOUT) -log $(LOG_DIR)/6_3_timing_view_$*.log flow/6_3_timing_view.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_3_timing_view_$*.log; exit 1)
 
 # FLOORPLAN CHECK
 CHECK_DEF ?= $(BUILD)/3_4_detail_place.def
@@ -111,13 +174,68 @@ check-floorplan: $(BUILD)/3_4_detail_place.odb
 early: $(BUILD)/3_4_detail_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_4_detail_place.def --out $(BUILD)/signoff_early
 
+# FLOW CHECKS
+.PHONY: flow-checks
+flow-checks: flow-checks-func flow-checks-shift
+
+flow-checks-%: $(BUILD)/3_4_detail_place.odb
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/3_6_$*_checks.txt
+	MODE=$* PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_6_$*_ci_checks.log flow/3_6_ci_checks.tcl > /dev/null 2>&1; \
+	  status=$$?; cat $(REPORT_DIR)/3_6_$*_checks.txt 2>/dev/null || tail -20 $(LOG_DIR)/3_6_$*_ci_checks.log; exit $$status
+
+# EQUIVALENCE
+.PHONY: equiv
+$(BUILD)/3_4_detail_place.v: $(call stamp,flow/netlist.tcl $(BUILD)/3_4_detail_place.odb)
+	PREVIOUS=$(BUILD)/3_4_detail_place.odb NETLIST=$@ $(LAYOUT) -log $(LOG_DIR)/3_4_netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_4_netlist.log; exit 1)
+
+equiv: $(BUILD)/3_4_detail_place.v $(BUILD)/1_synth.v
+	$(EQUIVALENCE) $(BUILD)/3_4_detail_place.v $(BUILD)/equiv
+
 # CONTINUOUS INTEGRATION
-ci: place report check-floorplan early
+# The steps run one after another, and the first failure stops the run.
+SIGNOFF_CI = $(dir $(BUILD))signoff_ci
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)
+	$(MAKE) place report
+	$(MAKE) flow-checks
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
 
 # CLEANING
 clean-layout:
-	rm -f $(BUILD)/2_*.odb $(BUILD)/3_*.odb $(BUILD)/*.def $(BUILD)/*.png
+	rm -f $(BUILD)/2_*.odb $(BUILD)/3_*.odb $(BUILD)/4_*.odb $(BUILD)/5_*.odb $(BUILD)/6_*.odb $(BUILD)/*.def $(BUILD)/*.png
+	rm -f $(BUILD)/6_final.*
+	rm -rf $(HANDOFF)
 
 # QUERIES
 print-%:
 	@echo '$($*)'
+
+# SIGN-OFF
+# Every own check runs even when an earlier one misses, and the target fails at the end if any did.
+OWN_LOG = $(REPORT_DIR)/own_checks.txt
+signoff: final handoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(MAKE) own-checks
+
+own-checks: $(BUILD)/6_1_finish.odb
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(OWN_LOG)
+	@status=0; \
+	python3 scripts/slvt_share.py $(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
+	python3 scripts/outline.py $(BUILD)/3_4_detail_place.def --lef $(LEF_FILES) --netlist $(BUILD)/1_synth.v >> $(OWN_LOG) 2>&1 || status=1; \
+	CLOCK_DEF=$(BUILD)/6_final.def CLOCK_LEFS="$(LEF_FILES)" CLOCK_LIBS="$(SYNTH_LIBERTY) $(MACRO_LIBERTY)" CLOCK_SDC=constraints/func.sdc \
+	  timeout 900 $(CHECKER) scripts/clock_tree.tcl >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory xcheck >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
+	grep -h "^FIGURE\|FAIL" $(OWN_LOG); exit $$status
+
+# README PICTURE
+# doc/images/layout.png is generated: a reduced copy of the flow's final layout picture.
+readme-picture: $(BUILD)/6_final.png
+	convert $< -resize 640x -colors 64 doc/images/layout.png
+
+.PHONY: signoff own-checks readme-picture

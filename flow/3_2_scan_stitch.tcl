@@ -16,6 +16,95 @@ proc remove_dead_driver {net} {
   }
 }
 
+# RESET TREE
+# Each net of the internal reset's buffer tree, with the value that it carries while the reset is
+# asserted. The reset register has only QN, so its own net is low then.
+set reset_flop [$block findInst $reset_register]
+set reset_value [dict create [[$reset_flop findITerm QN] getNet] 0]
+set nets [dict keys $reset_value]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set value [dict get $reset_value $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|HB)} [$master getName]]} {
+        set output_value $value
+      } elseif {[regexp {^INV} [$master getName]]} {
+        set output_value [expr {1 - $value}]
+      } else {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        set output_net [$output getNet]
+        if {[$output isOutputSignal] && $output_net ne "NULL" && ![dict exists $reset_value $output_net]} {
+          dict set reset_value $output_net $output_value
+          lappend next $output_net
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
+# Tells whether the reset forces the gate that drives this D pin, and so clears the flop.
+proc forced_by_reset {d_pin} {
+  global reset_value
+  set net [$d_pin getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    foreach input [$gate getITerms] {
+      set input_net [$input getNet]
+      if {![$input isInputSignal] || $input_net eq "NULL" || ![dict exists $reset_value $input_net]} continue
+      set value [dict get $reset_value $input_net]
+      if {[regexp {^N?AND[0-9]} $master] && $value == 0} {
+        return 1
+      }
+      if {[regexp {^N?OR[0-9]} $master] && $value == 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# CHAIN ENDS
+# A chain that ends on a data register without reset shows an unknown scan_out after reset. Each
+# chain ends on a flop that the reset clears, the one nearest its scan_out pin on the south edge.
+set cleared {}
+foreach inst [$block getInsts] {
+  if {![regexp -- $scan_flop_pattern [[$inst getMaster] getName]]} continue
+  if {[forced_by_reset [$inst findITerm D]]} {
+    lappend cleared $inst
+  }
+}
+set chain_ends [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach inst $cleared {
+    if {[dict exists $chain_ends $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop cleared by the reset is left for chain $chain"
+  }
+  dict set chain_ends $best $chain
+}
+
 # SCAN FLOPS BY PLACE
 # The flops are ordered along vertical bands that snake from west to east, then cut into chains of
 # equal length, so each chain covers one stretch of the block.
@@ -23,7 +112,7 @@ set core [$block getCoreArea]
 set band [expr {round($chain_band_width * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![regexp -- $scan_flop_pattern [[$inst getMaster] getName]]} continue
+  if {![regexp -- $scan_flop_pattern [[$inst getMaster] getName]] || [dict exists $chain_ends $inst]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -48,8 +137,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_port connect $net
   }
-  for {set position $first} {$position <= $last} {incr position} {
-    set flop [lindex $flops $position 2]
+  set members [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
+  lappend members [lindex [dict keys $chain_ends] $chain]
+  foreach flop $members {
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
     set net [$output getNet]
@@ -64,9 +154,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $out_port disconnect
   remove_dead_driver $old_net
   $out_port connect $net
-  puts $chains [format "chain %d: %d flops, %s to %s" $chain [expr {$last - $first + 1}] \
-    [[lindex $flops $first 2] getName] [[lindex $flops $last 2] getName]]
+  lassign [[lindex $members end] getLocation] end_x end_y
+  puts $chains [format "chain %d: %d flops, %s to %s (%.1f, %.1f)" $chain [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName] \
+    [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu}]]
 }
+puts $chains "flops cleared by the reset: [llength $cleared]"
 close $chains
 
 # SCAN ENABLE TREE

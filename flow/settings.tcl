@@ -74,6 +74,7 @@ set cluster_net_limit 16      ;# wider nets take no part in finding the bank clu
 # SCAN CHAINS
 set chain_count 8
 set chain_band_width 12.0     ;# width of the vertical bands that the chains snake through
+set reset_register {reset.rst_i$_DFF_P_}
 
 # REPAIR
 set slew_margin 20
@@ -86,3 +87,38 @@ set region_capture 3.0        ;# cells this close beside a bank region join it b
 
 # REPORTS
 set report_paths 30
+
+# CLOCK TREE
+set clock_wire_layer M5        ;# estimates for clock wires, where the trunk runs
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 60         ;# at 30 the reserve for legalizing and routing took all of it
+set trunk_rule clock_trunk
+set trunk_scale *2             ;# width and spacing of the trunk against each layer's own
+
+# The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
+set sram_clock_pin clk
+set sram_clock_lead 30.0
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
+set sram_tap_tolerance 10.0
+
+set hold_margin 10
+
+# SHIFT HOLD
+
+# GLOBAL ROUTING
+# Above the macros, which block M1 to M4, only M6 runs east to west, so the macro walls between
+# the columns leave the horizontal traffic one layer. Upper layers have no pins to reach and get
+# a small adjustment, M2 and M3 keep room for pin access. With 0.25 on M2 and 0.15 on M4 the spine
+# at the member-table mouths stayed one track over, and detailed routing still came out clean.
+set layer_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.10}
+set congestion_iterations 100
+
+# DETAILED ROUTING
+set route_iterations 64
+
+# FINISH
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# HANDOFF

@@ -2,10 +2,13 @@ include = "signoff/mesolite_spr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/mesolite_spr"
+
 [files]
-synth = "build/mesolite_spr/1_synth.v"
-def = "build/mesolite_spr/6_final.def"
-gds = "build/mesolite_spr/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,4 +33,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains are stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]"]
+reason = "bits 117 to 112 of the request packet are ignored by the interface's packet layout"

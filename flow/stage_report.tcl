@@ -1,0 +1,100 @@
+source flow/open_design.tcl
+
+set stage $::env(REPORTED)
+set prefix $reports/${stage}_${mode}
+
+# PARASITICS
+if {[string match 4_* $stage]} {
+  estimate_parasitics -placement
+} elseif {[string match 5_1_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/${stage}_report.spef
+  read_spef $build/${stage}_report.spef
+}
+
+# The port budgets follow the mean clock arrival, which needs the wires.
+read_sdc constraints/$mode.sdc
+
+# SLACK BY CORNER
+set summary [open ${prefix}_summary.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach {check min_max} {setup max hold min} {
+    puts $summary [format "%s_wns_%s_ps %.1f" $check $corner [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
+    puts $summary [format "%s_tns_%s_ps %.1f" $check $corner \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+  }
+}
+
+# CELLS
+set cells 0
+set slvt_cells 0
+set hold_buffers 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt_cells / $cells}]]
+puts $summary "hold_buffers $hold_buffers"
+
+# ROUTING
+# The congestion report of the final global route holds one marker for each gcell edge over its
+# adjusted capacity, with the capacity and the usage.
+if {![string match 4_* $stage]} {
+  set edges 0
+  set tracks 0
+  set file [open $reports/5_1_congestion.rpt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} {
+      incr edges
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $file
+  puts $summary "overflow_edges $edges"
+  puts $summary "overflow_tracks $tracks"
+}
+if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
+  set markers 0
+  set file [open $reports/5_2_check_drc.rpt]
+  while {[gets $file line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+  puts $summary "drc_markers $markers"
+}
+close $summary
+
+# CLOCK TREE
+set clock_report [open ${prefix}_clock.rpt w]
+foreach corner {slow fast} {
+  puts $clock_report "corner $corner"
+  sta::with_output_to_variable skew {report_clock_skew -scenes $corner -digits 1}
+  sta::with_output_to_variable latency {report_clock_latency -scenes $corner -digits 1}
+  puts $clock_report $skew
+  puts $clock_report $latency
+}
+close $clock_report
+
+# PATHS
+report_checks -path_delay max -scenes slow -group_path_count $report_paths -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > ${prefix}_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count $report_paths -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > ${prefix}_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+report_design_area > ${prefix}_area.rpt
