@@ -11,7 +11,7 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(S?DF\w*|ASYNC_DFF\w*)_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 
 
 class ChainError(Exception):
