@@ -77,6 +77,7 @@ SECTION_4_1_cts = CLOCK TREE
 SECTION_4_2_shift_hold = SHIFT HOLD
 SECTION_5_1_global_route = GLOBAL ROUTING
 SECTION_5_2_detail_route = DETAILED ROUTING
+SECTION_6_0_eco = ECO
 SECTION_6_1_finish = FINISH
 SECTION_6_2_handoff = HANDOFF
 
@@ -117,7 +118,8 @@ $(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl,$(TWO_
 $(eval $(call layout_stage,4_2_shift_hold,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
 $(eval $(call layout_stage,5_1_global_route,4_2_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_1_finish,5_2_detail_route.odb,,$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_1_finish,6_0_eco.odb,,$(BEHIND_TREE)))
 
 # REPORTS
 $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/3_4_detail_place.odb $(wildcard $(HOOK_DIR)/3_5_timing_report.tcl)) $(STAMPS)/settings/3_5_timing_report.sha
@@ -125,7 +127,7 @@ $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/ope
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
 # Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
-ROUTE_STAGES = 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 6_1_finish
+ROUTE_STAGES = 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
 ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
 route-report: $(ROUTE_REPORTS)
 

@@ -7,6 +7,9 @@ source flow/legalize.tcl
 estimate_parasitics -placement
 read_sdc constraints/$mode.sdc
 repair_timing -hold -hold_margin $hold_margin
+
+# SCAN ENABLE SLEW
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 legalize
 estimate_parasitics -placement
 report_worst_slack -min

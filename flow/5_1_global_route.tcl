@@ -15,7 +15,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
+# The scan enable is freed for the electrical repair, as in placement, so its tree keeps its slew.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize

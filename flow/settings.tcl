@@ -118,6 +118,9 @@ set congestion_iterations 100
 # DETAILED ROUTING
 set route_iterations 64
 
+# ECO
+set eco_setup_margin 5.0
+
 # FINISH
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

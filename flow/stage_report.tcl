@@ -50,6 +50,21 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt_cells / $cells}]]
 puts $summary "hold_buffers $hold_buffers"
 
+# PORT BUFFERS
+# A connected port must meet one buffer, as the only load of an input or the only driver of an
+# output.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0} continue
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts $summary "unbuffered_ports [llength $unbuffered] $unbuffered"
+
 # ROUTING
 # The congestion report of the final global route holds one marker for each gcell edge over its
 # adjusted capacity, with the capacity and the usage.
@@ -68,8 +83,12 @@ if {![string match 4_* $stage]} {
   puts $summary "overflow_tracks $tracks"
 }
 if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
+  set drc_report $reports/5_2_check_drc.rpt
+  if {[string match 6_* $stage]} {
+    set drc_report $reports/6_0_check_drc.rpt
+  }
   set markers 0
-  set file [open $reports/5_2_check_drc.rpt]
+  set file [open $drc_report]
   while {[gets $file line] >= 0} {
     if {[string match "*violation type*" $line]} {
       incr markers
