@@ -1,0 +1,46 @@
+Port buffers, scan_en tree and routed ECO
+=========================================
+
+After the first full sign-off run we changed repair so that it buffers every
+port and sees the scan_en tree (case analysis removed), and added the ECO
+stage ``6_0_eco`` on the routed database (flow of commit 44e9fde). The ECO
+extracts with the kit's RC rules, repairs setup, then hold in both modes,
+then setup again with unchanged cells locked, destroys and reroutes only the
+nets that changed, and checks DRC. It changed about 3,060 cells and
+rerouted 5,960 nets.
+
+Figures from the flow's own extraction, ``func`` unless noted:
+
+================================== ============ ============
+Figure                             Before       After
+================================== ============ ============
+Setup at SS                        -2.5 ps      +3.7 ps
+Setup at SS, shift                 +7,192 ps    +7,423 ps
+Hold at FF                         +6.2 ps      +9.4 ps
+Hold at SS                         +21.2 ps     +20.4 ps
+Slew violations (shift report)     165          0
+Unbuffered ports                   101          0
+Global-route overflow (edges)      108          159
+Router DRC markers                 0            0
+Cells                              79,758       85,379
+Cell area                          12,288 um2   12,709 um2
+SLVT share                         24.2%        21.6%
+Hold buffers                       8,549        13,228
+================================== ============ ============
+
+Per stage in the new run: setup at SS -39.7 ps after the tree, -128.9 ps
+after shift hold repair (shift hold buffers land on func paths), -21.0 ps
+at global route, -0.2 ps routed and +3.7 ps after the ECO.
+
+What failed or went unchecked:
+
+- Overflow rose from 108 to 159 edges. Soft blockages across the spine at x
+  120 to 160 um and 178 to 192 um cut it to 89 edges but moved the hot spots
+  west and cost 16 ps of routed setup, so they were taken out again. The
+  router reports free tracks on every over-capacity edge and detailed
+  routing is clean, but the rule that global routing reach zero overflow
+  first is still not met. More spine height is the likely fix.
+- Hold buffers grew by 2,450 in the ECO, mostly at macro inputs, and FF
+  hold ends at 9.4 ps, short of the 10 ps aimed at.
+- The worst setup path now runs through an SLVT port buffer on
+  ``req_data[14]``.
