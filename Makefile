@@ -16,6 +16,8 @@ ss_file = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_*.li
 SYNTH_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(call ss_file,$(group),$(vt))))
 ff_file = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_FF_nldm_*.lib*)))
 FAST_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(call ff_file,$(group),$(vt))))
+tt_file = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_TT_nldm_*.lib*)))
+TYPICAL_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(call tt_file,$(group),$(vt))))
 MACRO_LIBERTY = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -32,7 +34,7 @@ SYNTH_EFFORT ?= high
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* DFFHQNV* DFFHQNH2V*
 
 export DESIGN BUILD LOG_DIR REPORT_DIR THREADS PLATFORM_DIR HOOK_DIR
-export SYNTH_LIBERTY FAST_LIBERTY MACRO_LIBERTY LEF_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_GDS LAYOUT_TECH
+export SYNTH_LIBERTY FAST_LIBERTY TYPICAL_LIBERTY MACRO_LIBERTY LEF_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_GDS LAYOUT_TECH
 export SIGNOFF_DIR RTL_FILES SYNTH_SDC SYNTH_EFFORT DONT_USE_CELLS
 
 # TARGETS

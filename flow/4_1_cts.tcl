@@ -66,6 +66,38 @@ foreach inst [$block getInsts] {
 # REGISTER TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
+
+# LEAF PLACEMENT
+# The tree builder keeps its cells out of the bank regions, so the leaves behind a channel's clock
+# gate stand at the channel mouth and drive up to 80 um of wire down the channel, which broke the
+# clock-pin slew at typical. A leaf farther than the reach from the middle of its loads moves
+# there, and the legalizer then takes it into the region.
+set reach [expr {round($clock_leaf_reach * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  set x [expr {round($x / $loads)}]
+  set y [expr {round($y / $loads)}]
+  lassign [$output getAvgXY] found pin_x pin_y
+  if {abs($pin_x - $x) + abs($pin_y - $y) <= $reach} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "leaf buffers moved to their loads: $moved"
 legalize
 estimate_parasitics -placement
 

@@ -87,19 +87,21 @@ set region_capture 3.0        ;# cells this close beside a bank region join it b
 
 # REPORTS
 set report_paths 30
+set clock_slew_limit 60        ;# clock pins at typical, in ps
 
 # CLOCK TREE
 set clock_wire_layer M5        ;# estimates for clock wires, where the trunk runs
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 60         ;# at 30 the reserve for legalizing and routing took all of it
+set clock_leaf_reach 20.0      ;# leaf buffer to the middle of its loads, in um
 set trunk_rule clock_trunk
 set trunk_scale *2             ;# width and spacing of the trunk against each layer's own
 
 # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
 set sram_clock_pin clk
 set sram_clock_lead 30.0
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L  ;# a BUFx4 gave the macro clock pins 88 ps at typical
 set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
 set sram_tap_tolerance 10.0
 

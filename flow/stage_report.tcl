@@ -117,3 +117,45 @@ report_checks -path_delay min -scenes fast -group_path_count $report_paths -endp
   -fields {slew cap fanout} -digits 1 > ${prefix}_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
 report_design_area > ${prefix}_area.rpt
+
+# TYPICAL CLOCK SLEW
+# The kit limits clock-pin slew at typical, which no stage loads. Its libraries are read here, after
+# every other report, into a scene of their own. A library is read only into a scene that exists, so
+# the scene is first made from the slow libraries and then made again from the typical ones.
+proc library_names {pattern} {
+  lsort -unique [lmap library [get_libs $pattern] {get_name $library}]
+}
+set macro_libraries [library_names fakeram*]
+define_scene typical -liberty [concat [library_names *_SS_*] $macro_libraries]
+foreach file $::env(TYPICAL_LIBERTY) {
+  read_liberty -corner typical $file
+}
+define_scene typical -liberty [concat [library_names *_TT_*] $macro_libraries]
+if {[string match 4_* $stage]} {
+  estimate_parasitics -placement
+} elseif {[string match 5_1_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  read_spef -corner typical $build/${stage}_report.spef
+}
+
+set worst 0.0
+set worst_pin ""
+set over 0
+set clock_pins [all_registers -clock_pins]
+foreach pin $clock_pins {
+  sta::with_output_to_variable text {report_slews -scenes typical -digits 3 $pin}
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} continue
+  set slew [expr {max($rise, $fall)}]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $clock_slew_limit} {
+    incr over
+  }
+}
+set summary [open ${prefix}_summary.txt a]
+puts $summary [format "clock_slew_typical_ps %.1f %s" $worst $worst_pin]
+puts $summary "clock_pins_over_${clock_slew_limit}ps_typical $over of [llength $clock_pins]"
+close $summary
