@@ -13,9 +13,11 @@ first_route              294aa6e  routed      -2.5     -2.5       +6.2 FF    111
 first_signoff            294aa6e  sign-off    -21.1    -65.7      +3.5       n/a      0     12,036 um2
 eco                      294aa6e  ECO routed  +3.7     0          +9.4 FF    159      0     12,709 um2
 clock_slew               294aa6e  ECO routed  +6.2     0          +11.1 FF   74       0     12,768 um2
+second_signoff           294aa6e  sign-off    -3.2     -3.2       +0.7       n/a      0     12,712 um2
+final_partial            294aa6e  sign-off    +5.6     0          +5.8 FF    n/a      0     12,768 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``first_placement.rst``, ``first_route.rst``, ``first_signoff.rst``,
-``eco.rst``, ``clock_slew.rst``. Figures of the sign-off row are the sign-off
+``eco.rst``, ``clock_slew.rst``, ``second_signoff.rst``. Figures of the sign-off rows are the sign-off
 command's; the others are the flow's own extraction.
