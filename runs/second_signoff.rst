@@ -17,8 +17,8 @@ in 52 minutes on eight cores. Verdict: SIGNOFF FAIL, 26 checks passed.
 
 Structure, electrical, power and IR now pass: the ignored request bits are
 listed, every port has a buffer, no pin is over its slew limit, the workload
-gives 117.8 mW (100.2 mW of it in the macros) and the static drop is 0.63%
-(4.4 mV) on each rail with the supply fed over the 29 M7 pin shapes. The
+gives 117.8 mW (100.2 mW of it in the macros, in a power-only run on the
+layout of 114531e) and the static drop is 0.61% (4.3 mV) on the worse rail with the supply fed over the 29 M7 pin shapes. The
 macros' power rests on their typical-only Liberty and the specification's
 figures, so power and drop are estimates. Hold is met at every corner
 (worst +0.7 ps).
@@ -37,9 +37,13 @@ func      +5.6 ps  +97.6 ps +141 ps  +34.3 ps +21.2 ps +5.8 ps
 shift     +7.42 ns +8.11 ns +8.48 ns +34.3 ps +21.2 ps +5.8 ps
 ========= ======== ======== ======== ======== ======== ========
 
-Slack, electrical, routing, DRC (131 of 651 windows, no marker beyond the
-stock classes) and LVS pass. The result of the clocks check is given in
-``signoff/pending``.
+Slack, clocks (clock-pin slew at TT, port registers near the mean arrival),
+electrical, routing, DRC (131 of 651 windows, no marker beyond the stock
+classes) and LVS pass. The run failed only on its pending rows for slack and
+clock slew, which nothing fails under any more and which are now removed,
+and on ``record``, whose first four figures it wrote to
+``runs/signoff.csv``. Gate-level simulation, equivalence, power, IR and the
+constraint audits were not run on this layout.
 
 Own checks on the same layout: SLVT 28.1% of 84,447 cells; core 307.2 x
 204.9 um at 53.0% starting utilization; scan shift through all eight chains

@@ -11,32 +11,36 @@ leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 44e9fde (macros in two rows
+The picture is the routed layout of commit 09e6fcf (macros in two rows
 around the spine, the front end on the west edge), made by `make
 readme-picture` from the flow's final picture.
 
 ## Status
 
-The block is **not signed off**. It is routed to a GDS that passes the
-sign-off command's DRC, LVS, equivalence, gate-level, electrical, power and
-IR checks, and misses on setup by 3.2 ps at one input port, on clock-pin
-slew at the typical corner and on its run record. `signoff/pending` lists
-every open item with its figure.
+The block is **not signed off**. The last whole run of the sign-off command
+(layout of commit 44e9fde) gave SIGNOFF FAIL with 26 checks passed, DRC and
+LVS clean, and missed on setup by 3.2 ps at one input port, on clock-pin
+slew at the typical corner and on its run record. The flow then fixed both
+misses, and a partial run on the final layout of commit 09e6fcf passed
+slack, clocks, electrical, routing, DRC and LVS in both modes at SS, TT and
+FF. The other checks (function, logic, power, IR, constraints) last passed
+on the layout of 44e9fde and have not been run on the final one.
+`signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | -3.2 ps on 1 endpoint in func; shift met | sign-off, layout of 44e9fde |
-| Hold | SS and FF, both modes | met at every corner | sign-off, layout of 44e9fde |
-| Clock-pin slew | 60 ps at TT | 82.2 ps on 369 pins | first full sign-off run (`runs/first_signoff.rst`) |
+| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | +5.6 ps func, +7.42 ns shift | sign-off, layout of 09e6fcf |
+| Hold | SS, TT and FF, both modes | +5.8 ps at FF | sign-off, layout of 09e6fcf |
+| Clock-pin slew | 60 ps at TT | met (flow: worst 43.7 ps, 0 of 14,670 pins over) | sign-off clocks, layout of 09e6fcf |
 | Latency | 9 cycles for every bank | 9 | bench workload, sign-off |
 | Lookup rate | one a cycle on random keys | 100% | bench workload, sign-off |
 | Cursor walk | 8,000 cycles at full rate | 3,374 (an eighth new, an eighth closes); 3,912 (half new, half closing) | bench workload and heavy_write |
-| Outline | at most 1.5:1, 53% starting utilization | core 307.2 x 204.9 um, 1.49:1, 53.0% | own script, layout of 44e9fde |
-| IR drop | 3% per rail | 0.63% (4.4 mV), power 117.8 mW, estimate | sign-off power and ir, layout of 114531e |
-| SLVT | at most 35% of cells | 21.6% | flow report, layout of 44e9fde |
+| Outline | at most 1.5:1, 53% starting utilization | core 307.2 x 204.9 um, 1.49:1, 53.0% | own script, layout of 09e6fcf |
+| IR drop | 3% per rail | 0.61% (4.3 mV) at 117.8 mW, estimate | sign-off, layout of 44e9fde |
+| SLVT | at most 35% of cells | 28.1% | own script, layout of 09e6fcf |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, layout of 44e9fde |
-| Cells | about 48,000 | 47,119 synthesized (`PATHS` = 64), 85,379 routed | `runs/descriptor_count.rst` |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off, layout of 09e6fcf |
+| Cells | about 48,000 | 47,119 synthesized (`PATHS` = 64), 84,447 routed | `runs/descriptor_count.rst`, own script |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
@@ -46,13 +50,14 @@ Closed: the specification and interface (`doc/`), the review table
 model and the ten-run bench with 100% line and branch coverage and the
 mutant bars met (five survivors, each listed with its reason in the
 specification), RTL freeze (commit 294aa6e), the flow to GDS and hand-off
-views, and every own check but the clock-tree one.
+views with a scripted ECO stage, and the own scan-shift, four-state, SLVT
+and outline checks.
 
-Open: the last setup endpoint, clock-pin slew at TT, the run record, the
-own clock-tree check (305 ps register skew; the macros are not the planned
-30 ps early), global-route overflow before detailed routing, and walks
-under traffic that reads one bank or one member-table macro every cycle
-with changing rows (design review, row S1).
+Open: a whole sign-off run on the final layout, which also renews
+`runs/signoff.csv` (it holds only the four figures of the partial run); the own clock-tree check (register clock arrivals span
+188 ps against its 50 ps); global-route overflow before detailed routing;
+and walks under traffic that reads one bank or one member-table macro every
+cycle with changing rows (design review, row S1).
 
 ## Use
 
