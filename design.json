@@ -57,7 +57,8 @@
       "+test=reset +seed=7",
       "+test=bubbles +seed=8",
       "+test=mixed +seed=9",
-      "+test=mixed +seed=10"
+      "+test=mixed +seed=10",
+      "+test=stamp_merge +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,8 @@ First review
      - A queue entry is not written or freed while an operation on its row
        is between ADDR and MATCH.
      - Row-pipeline model; bench ``same_set`` (insert then lookup at gaps of
-       0 to 8 cycles, bank otherwise idle)
+       0 to 8 cycles, bank otherwise idle); bench ``stamp_merge`` (an insert
+       held for the stamp of its row, checked by the walk's cycle count)
    * - R2
      - The cursor starts row R as a lookup of R is at ADDR. The lookup reads
        R unstamped, inserts, and its row overwrites the stamps.

@@ -198,6 +198,48 @@ OUT registers, and the FIFO has space. Until then a MIGRATE answers BUSY.
 Pushing on the clearing edge itself would miss the request that is hashed in
 that cycle (see Protocol models).
 
+Merged stamp timing
+~~~~~~~~~~~~~~~~~~~
+
+A stamp of a row whose lookup-lane change still waits in the queue merges
+into that lookup entry and takes no cursor entry. The ports show this only as
+time, so the bench run ``stamp_merge`` checks it with a directed walk. Path 44
+owns the eight buckets 0x100 to 0x107 with one open flow in each set, so every
+stamp changes its row. Path 45 covers the same buckets and already has the
+epoch that path 44 takes at the MIGRATE, so its entries are never stamped. A
+new flow of path 45 in set 0x102 is sent eight cycles after the MIGRATE. Its
+row enters the queue while the stamp of set 0x102 is at READ, the first queue
+rule holds the entry until the stamp has left MATCH, and the stamp merges into
+it.
+
+The walk takes exactly 20 cycles from the MIGRATE answer on ``rsp_valid`` to
+the WALK_DONE event on ``evt_valid``. We measured the count on the RTL first
+and then traced it to the rules above. With the answer in cycle 0:
+
+========= ===================================================================
+Cycle     Step
+========= ===================================================================
+-1        The MIGRATE has left UPDATE. The cursor reads the old-table word of
+          the even buckets (macro 0).
+0         The cursor reads the word of the odd buckets (macro 1).
+3 to 6    The first word has returned. The stamps of sets 0x100, 0x102, 0x104
+          and 0x106 issue, one a cycle, to banks 0, 2, 4 and 6.
+7 and 8   No issue. In cycle 7 four stamps are between BANK and MATCH. In
+          cycle 8 three are, and the cursor entry of set 0x100 holds the
+          fourth place while the south bus writes it.
+9 to 12   The stamps of sets 0x101, 0x103, 0x105 and 0x107 issue to the north
+          banks. The south bus writes the merged row of set 0x102 in cycle 9
+          and the cursor rows of sets 0x104 and 0x106 in cycles 10 and 11, so
+          at most three places are taken.
+16        The last stamp is at MATCH.
+17        No stamp is left between BANK and MATCH, and the cursor registers
+          the walk end.
+18        The walk end clears ``migrating`` at the end of the cycle.
+19        This is the first cycle with ``migrating`` clear, and the event
+          enters the FIFO.
+20        WALK_DONE is on ``evt_valid``.
+========= ===================================================================
+
 Front end
 ---------
 
@@ -363,14 +405,18 @@ Verification
   pipeline with its newest-copy selection and write-back queue. Their
   findings are listed under Protocol models below.
 - Mutants drawn by the sign-off command that survive the bench are each
-  answered by a better test or by a reason why no port can show them. Of
-  the last draw, five survive: a same-row compare on the cursor lane's MATCH
-  port of one queue entry (the row is then written twice in order, which
-  moves walk times by about 2% and nothing else), two enables that only
-  change ``rsp_data`` while ``rsp_valid`` is low (the interface leaves it
-  free), the address stage's ``clear_done`` qualifier (``hash_valid`` cannot
-  be set while clearing runs) and the reset term of one copy register's
-  clock gate (the register is always written before it is read).
+  answered by a better test or by a reason why no port can show them. The
+  same-row compare on the cursor lane's MATCH port of queue entry 0 survived
+  the bench until the run ``stamp_merge`` was added, because the row is then
+  written twice in order, which moves walk times by about 2% and nothing
+  else. The fault writes the entry while the stamp of its own row is at
+  MATCH and holds it while a stamp of another row is there, and the directed
+  walk under Merged stamp timing then takes 21 cycles. Of the last draw,
+  four survivors remain: two enables that only change ``rsp_data`` while
+  ``rsp_valid`` is low (the interface leaves it free), the address stage's
+  ``clear_done`` qualifier (``hash_valid`` cannot be set while clearing
+  runs) and the reset term of one copy register's clock gate (the register
+  is always written before it is read).
 - The project's own scripts cover a scan shift through every chain, a
   four-state simulation in which no control output is unknown after reset,
   the SLVT share, utilization, clock skew and insertion delay, and the
