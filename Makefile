@@ -41,7 +41,7 @@ export SIGNOFF_DIR RTL_FILES SYNTH_SDC SYNTH_EFFORT DONT_USE_CELLS
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/clocks_and_ports.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report picture cts route final handoff route-report check-floorplan early ci clean-layout FORCE
+.PHONY: all synth floorplan place report picture cts route final handoff check-views check-views-bad route-report check-floorplan early ci clean-layout FORCE
 all: place report picture
 
 synth: $(BUILD)/1_synth.v
@@ -153,21 +153,61 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_1_finish.odb $(STREAM_SCRIPT))
 	$(STREAM) > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
 
 # HANDOFF
+# The timing views and the parasitics come at SS, TT and FF. The macros' Liberty is typical
+# only and serves every corner.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc \
-  $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+VIEW_CONSTRAINTS = constraints/view.sdc constraints/view_shift.sdc constraints/view_ports.tcl
+VIEW_CORNERS = slow typical fast
+VIEW_LIBERTY_slow = $(SYNTH_LIBERTY)
+VIEW_LIBERTY_typical = $(TYPICAL_LIBERTY)
+VIEW_LIBERTY_fast = $(FAST_LIBERTY)
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
+  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
-$(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/6_1_finish.odb) $(STAMPS)/settings/6_2_handoff.sha
+$(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl $(CONSTRAINTS) $(VIEW_CONSTRAINTS) $(BUILD)/6_1_finish.odb) $(STAMPS)/settings/6_2_handoff.sha
 	@mkdir -p $(LOG_DIR) $(HANDOFF)
-	MODE=func $(BEHIND_TREE) STAGE=6_2_handoff PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) $(LAYOUT) -log $(LOG_DIR)/6_2_handoff.log flow/6_2_handoff.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_2_handoff.log; exit 1)
+	MODE=func $(BEHIND_TREE) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE=6_2_handoff PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) $(LAYOUT) -log $(LOG_DIR)/6_2_handoff.log flow/6_2_handoff.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_2_handoff.log; exit 1)
+
+$(HANDOFF)/$(DESIGN).v $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF)/$(DESIGN).lef
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 handoff: $(HANDOFF_FILES)
 
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF)/$(DESIGN).lef
+# Each corner has a session of its own, so that no view takes another corner's delays.
+view_session = VIEW_CORNER=$(1) VIEW_LIBERTY="$(VIEW_LIBERTY_$(1))" PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF)
+view_inputs = $(call stamp,flow/$(1).tcl flow/open_view.tcl $(VIEW_CONSTRAINTS) $(BUILD)/6_1_finish.odb $(HANDOFF)/$(DESIGN)_$(2).spef) $(STAMPS)/settings/6_2_handoff.sha
 
-# One session for each corner, so that neither view takes the other's delays.
-$(HANDOFF)/$(DESIGN)_%.lib: $(call stamp,flow/6_3_timing_view.tcl flow/open_design.tcl $(CONSTRAINTS) constraints/view.sdc $(HANDOFF)/$(DESIGN).lef) $(STAMPS)/settings/6_2_handoff.sha
-	MODE=view CORNERS=$* CLOCK_TREE=1 STAGE=6_3_timing_view PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) VIEW_CORNER=$* $(LAYOUT) -log $(LOG_DIR)/6_3_timing_view_$*.log flow/6_3_timing_view.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_3_timing_view_$*.log; exit 1)
+define timing_view
+$(HANDOFF)/$(DESIGN)_$(1).lib: $(call view_inputs,6_3_timing_view,$(1))
+	STAGE=6_3_timing_view $(call view_session,$(1)) $(LAYOUT) -log $(LOG_DIR)/6_3_timing_view_$(1).log flow/6_3_timing_view.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_3_timing_view_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# VIEW CHECK
+# The block's own timing of its ports at each corner, from the same database and parasitics.
+PORT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(REPORT_DIR)/6_4_port_timing_$(corner).txt)
+
+define port_timing
+$(REPORT_DIR)/6_4_port_timing_$(1).txt: $(call view_inputs,6_4_port_timing,$(1))
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	STAGE=6_4_port_timing $(call view_session,$(1)) $(LAYOUT) -log $(LOG_DIR)/6_4_port_timing_$(1).log flow/6_4_port_timing.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_4_port_timing_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing,$(corner))))
+
+VIEW_CHECK_ARGS = --rtl rtl/$(DESIGN).sv --interface doc/interface.rst --lef $(HANDOFF)/$(DESIGN).lef \
+  --netlist $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds --cell-lef $(CELL_LEF) $(MACRO_LEF) --edge-layer west=M4 --edge-layer south=M5 \
+  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib --timing $(corner)=$(REPORT_DIR)/6_4_port_timing_$(corner).txt)
+
+check-views: $(HANDOFF_FILES) $(PORT_TIMING)
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS)
+
+# Each bad copy of a view or of a timing report must make the check fail.
+check-views-bad: $(HANDOFF_FILES) $(PORT_TIMING)
+	python3 tests/views/bad_views.py --out $(CHECKS_DIR)/views_bad -- $(VIEW_CHECK_ARGS)
 
 # FLOORPLAN CHECK
 CHECK_DEF ?= $(BUILD)/3_4_detail_place.def
@@ -235,11 +275,17 @@ own-checks: $(BUILD)/6_1_finish.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory xcheck >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-views >> $(OWN_LOG) 2>&1 || status=1; \
 	grep -h "^FIGURE\|FAIL" $(OWN_LOG); exit $$status
 
 # README PICTURE
-# doc/images/layout.png is generated: a reduced copy of the flow's final layout picture.
-readme-picture: $(BUILD)/6_final.png
+# doc/images/layout.png is generated by this target and committed with flow/floorplan_picture.tcl:
+# the final placement with the cells coloured by group, reduced to 640 pixels.
+$(BUILD)/floorplan.png: $(call stamp,flow/floorplan_picture.tcl $(BUILD)/6_1_finish.odb)
+	@mkdir -p $(LOG_DIR)
+	IMAGE=$@ LAYOUT_DEF=$(BUILD)/6_final.def $(VIEWER) -gui -log $(LOG_DIR)/floorplan_picture.log flow/floorplan_picture.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1)
+
+readme-picture: $(BUILD)/floorplan.png
 	convert $< -resize 640x -colors 64 doc/images/layout.png
 
 .PHONY: signoff own-checks readme-picture

@@ -9,25 +9,58 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/mesolite_spr/handoff/``
-from the finished layout, and ``make final`` writes the GDS.
+from the finished layout.
 
 =============================== ==============================================
 File                            Contents
 =============================== ==============================================
-``mesolite_spr.lef``            Abstract: outline, pins, obstructions on M1 to M7
+``mesolite_spr.gds``            Layout with fill and the kit's cells merged,
+                                the macros as empty named cells
+``mesolite_spr.lef``            Abstract: outline, pins, obstructions on M1 to
+                                M7, supply pins on M7
+``mesolite_spr.v``              Netlist with scan and the macros as instances,
+                                without fill, tap and decap cells
 ``mesolite_spr_slow.lib``       Timing view at SS 0.63 V 100 C
-``mesolite_spr_fast.lib``       Timing view at FF
-``mesolite_spr.v``              Netlist with scan, macros as instances
-``mesolite_spr_slow.spef``      Parasitics, maximum RC
-``mesolite_spr_fast.spef``      Parasitics, minimum RC
-``mesolite_spr.sdc``            Constraints of the ``func`` mode
-``6_final.gds``                 Layout with the kit's cells merged
+``mesolite_spr_typical.lib``    Timing view at TT 0.70 V 25 C
+``mesolite_spr_fast.lib``       Timing view at FF 0.77 V 0 C
+``mesolite_spr_slow.spef``      Parasitics for each corner. The kit has one
+``mesolite_spr_typical.spef``   set of extraction rules, so the three files
+``mesolite_spr_fast.spef``      hold the same extraction.
+``mesolite_spr_func.sdc``       Constraints of the ``func`` mode
+``mesolite_spr_shift.sdc``      Constraints of the ``shift`` mode
 =============================== ==============================================
 
 Each timing view is written in a session that loads only its own corner,
-from a copy of the constraints without driving cells, so that neither view
-takes the other corner's delays and the clock port's driver is not counted
-into every arc.
+from constraints without driving cells. With several corners loaded, a fast
+view can take the slow corner's clock-to-output, and a driving cell on the
+clock port would be counted into every arc. The macros have a typical view
+only, which serves all three corners.
+
+The delay arcs of a view (clock to output and the clock-tree paths) carry no
+on-chip-variation derate, so the top must apply its own derate to them. The
+setup and hold checks already hold the block's derate of 5% (10% on the
+macros).
+
+The two SDC files give the port budgets as the top sees them. Every delay
+counts from the clock's edge with an ideal clock, which stands for the mean
+clock arrival at the block's registers, so no pin inside the block is named.
+They have no driving cells, because the top drives the ports from its own
+netlist.
+
+``make check-views`` compares the views with each other and with the
+layout, and ``make signoff`` runs it with the own checks. It fails when any
+of these differ:
+
+- the ports, directions and bus widths of the RTL top, the LEF, each timing
+  view and the netlist
+- the edge of each LEF pin and its edge in the Ports table of Mesolite-SPR
+  interface
+- the netlist's instance count and that of the routed database less its
+  physical-only cells
+- the GDS top cell and outline and those of the LEF, and the macros as
+  empty cells in the GDS
+- each setup, hold and clock-to-output arc of a view and the block's own
+  timing of that port at that corner, by more than 2 ps
 
 Placement and pins
 ------------------

@@ -2,14 +2,36 @@ source flow/open_design.tcl
 
 set handoff $::env(HANDOFF)
 
-# ABSTRACT AND NETLIST
+# ABSTRACT
 write_abstract_lef $handoff/$block_name.lef
-write_verilog -remove_cells $filler_masters $handoff/$block_name.v
-write_sdc $handoff/$block_name.sdc
+
+# NETLIST
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach type $physical_only_types {
+      if {[string match $type [$master getType]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $handoff/$block_name.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners get the same parasitics.
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(CORNERS) {
+foreach corner $::env(VIEW_CORNERS) {
   write_spef $handoff/${block_name}_$corner.spef
+}
+
+# CONSTRAINTS
+# The top sees the port budgets from the clock's edge at the block's registers, so each mode is
+# written from the view constraints with an ideal clock and without the reference register that
+# the tree gave. Reading a mode drops the constraints of the session, which nothing after this
+# needs.
+unset ::clock_tree_built
+foreach {handoff_mode sdc} {func view.sdc shift view_shift.sdc} {
+  read_sdc -mode $handoff_mode constraints/$sdc
+  write_sdc -mode $handoff_mode $handoff/${block_name}_$handoff_mode.sdc
 }

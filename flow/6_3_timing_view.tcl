@@ -1,8 +1,8 @@
-source flow/open_design.tcl
+source flow/open_view.tcl
 
-set handoff $::env(HANDOFF)
-set corner $::env(VIEW_CORNER)
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/view.sdc
 
 # TIMING VIEW
-read_spef $handoff/${block_name}_$corner.spef
 write_timing_model -corner $corner -library_name ${block_name}_$corner $handoff/${block_name}_$corner.lib

@@ -127,3 +127,4 @@ set eco_setup_margin 5.0
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # HANDOFF
+set physical_only_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP*}  ;# left out of the netlist

@@ -9,11 +9,14 @@ cursor pins the open flows of a rebalanced path in bank slots that lookups
 leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 47,000 cells and 20 SRAM macros.
 
-![Routed layout](doc/images/layout.png)
+![Floorplan of the routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 09e6fcf (macros in two rows
-around the spine, the front end on the west edge), made by `make
-readme-picture` from the flow's final picture.
+The picture is the placement of the routed layout of commit 09e6fcf, made
+by `make readme-picture`. The 20 macros (hatched) stand in two rows around
+the spine and the rest of the core logic (blue). Each bank's logic lies in
+the channel between its two macros (green), the member tables' logic in the
+middle column (yellow) and the front end on the west strip (magenta).
+Clock-tree buffers and gates are red.
 
 ## Status
 
@@ -89,11 +92,11 @@ OpenROAD draws the pictures and KLayout merges the GDS.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, testbench and the macro and clock-gate models |
-| `tests/` | own test inputs (`cases/`), scan-shift and four-state benches |
+| `tests/` | own test inputs (`cases/`), scan-shift and four-state benches, bad inputs for the view check |
 | `model/` | Murphi models |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | one layout script per stage, settings by stage |
-| `scripts/` | own checks (floorplan, outline, SLVT share, clock tree, scan chains) |
+| `scripts/` | own checks (floorplan, outline, SLVT share, clock tree, scan chains, hand-off views) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | the runs table and a record of each run that decided something |
