@@ -49,7 +49,7 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_4_detail_place.odb
 report: $(REPORT_DIR)/3_5_func_timing.rpt $(REPORT_DIR)/3_5_shift_timing.rpt
 picture: $(BUILD)/3_4_detail_place.png
-cts: $(BUILD)/4_2_shift_hold.odb
+cts: $(BUILD)/4_3_shift_hold.odb
 route: $(BUILD)/5_2_detail_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
@@ -76,7 +76,8 @@ SECTION_3_3_repair = REPAIR
 SECTION_3_4_detail_place = DETAILED PLACEMENT
 SECTION_3_5_timing_report = REPORTS
 SECTION_4_1_cts = CLOCK TREE
-SECTION_4_2_shift_hold = SHIFT HOLD
+SECTION_4_2_scan_restitch = SCAN RESTITCH
+SECTION_4_3_shift_hold = SHIFT HOLD
 SECTION_5_1_global_route = GLOBAL ROUTING
 SECTION_5_2_detail_route = DETAILED ROUTING
 SECTION_6_0_eco = ECO
@@ -117,8 +118,9 @@ $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb))
 $(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb,flow/legalize.tcl))
 $(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl,$(TWO_CORNERS)))
-$(eval $(call layout_stage,4_2_shift_hold,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
-$(eval $(call layout_stage,5_1_global_route,4_2_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,4_2_scan_restitch,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,4_3_shift_hold,4_2_scan_restitch.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
+$(eval $(call layout_stage,5_1_global_route,4_3_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_finish,6_0_eco.odb,,$(BEHIND_TREE)))
@@ -129,7 +131,7 @@ $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/ope
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
 # Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
-ROUTE_STAGES = 4_1_cts 4_2_shift_hold 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
+ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_shift_hold 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
 ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
 route-report: $(ROUTE_REPORTS)
 
@@ -260,18 +262,31 @@ print-%:
 # SIGN-OFF
 # Every own check runs even when an earlier one misses, and the target fails at the end if any did.
 OWN_LOG = $(REPORT_DIR)/own_checks.txt
+SIGNOFF_JOBS ?= 8
 signoff: final handoff
-	$(SIGNOFF) run signoff/$(DESIGN).toml
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
-own-checks: $(BUILD)/6_1_finish.odb
+# Clock budgets at SS and FF from the specification's clocking section: skew, insertion and the
+# macros' lead with its tap tolerance
+CLOCK_LIMITS_slow = CLOCK_MAX_SKEW_PS=50 CLOCK_MAX_INSERTION_PS=450 CLOCK_OFFSET_MIN_PS=40 CLOCK_OFFSET_MAX_PS=60
+CLOCK_LIMITS_fast = CLOCK_MAX_SKEW_PS=30 CLOCK_MAX_INSERTION_PS=270 CLOCK_OFFSET_MIN_PS=24 CLOCK_OFFSET_MAX_PS=36
+CLOCK_LIBERTY_slow = $(SYNTH_LIBERTY)
+CLOCK_LIBERTY_fast = $(FAST_LIBERTY)
+clock_check = CLOCK_CORNER=$(1) CLOCK_DEF=$(BUILD)/6_final.def CLOCK_LEFS="$(LEF_FILES)" CLOCK_LIBS="$(CLOCK_LIBERTY_$(1)) $(MACRO_LIBERTY)" \
+  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(BUILD)/6_1_finish_report.spef $(CLOCK_LIMITS_$(1)) timeout 900 $(CHECKER) scripts/clock_tree.tcl
+
+own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $(OWN_LOG)
 	@status=0; \
 	python3 scripts/slvt_share.py $(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
 	python3 scripts/outline.py $(BUILD)/3_4_detail_place.def --lef $(LEF_FILES) --netlist $(BUILD)/1_synth.v >> $(OWN_LOG) 2>&1 || status=1; \
-	CLOCK_DEF=$(BUILD)/6_final.def CLOCK_LEFS="$(LEF_FILES)" CLOCK_LIBS="$(SYNTH_LIBERTY) $(MACRO_LIBERTY)" CLOCK_SDC=constraints/func.sdc \
-	  timeout 900 $(CHECKER) scripts/clock_tree.tcl >> $(OWN_LOG) 2>&1 || status=1; \
+	$(call clock_check,slow) >> $(OWN_LOG) 2>&1 || status=1; \
+	$(call clock_check,fast) >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory xcheck >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \

@@ -380,11 +380,70 @@ Size                      about 48,000 cells; ``PATHS`` set after the first
                           count
 ========================= ===================================================
 
-The macros' single Liberty view asks 50 ps of hold at every corner, which a
-scan flop driving one pin misses by about 10 ps at FF. The macros' clock
-pins therefore join the register tree after clock tree synthesis on a tap
-about 30 ps earlier than the bank-channel registers, which also adds 30 ps
-to the READ stage.
+Clock budgets
+~~~~~~~~~~~~~
+
+The clock tree is held to the figures below. Insertion ``L`` is the clock
+pin's arrival from the ``clk`` port, skew ``S`` the span between the earliest
+and the latest register, and ``U`` the part of two registers' clock paths that
+they do not share. The tree runs at about 0.6 times its SS delays at FF.
+
+======================== ========== ========== ==================================
+Figure                   SS         FF         Derivation
+======================== ========== ========== ==================================
+Register skew ``S``      50 ps      30 ps      from hold at FF, below
+Insertion ``L``          450 ps     270 ps     from OCV on ``U``, below
+Macro clock lead         50 ps      30 ps      from the macros' hold, below
+Tap tolerance            10 ps      6 ps       a macro pair against its goal
+======================== ========== ========== ==================================
+
+- Skew. At FF a link from one flop's output straight to the next flop has
+  33 ps of clock to output (35 ps less 5%), less 10 ps of hold and 8 ps of
+  uncertainty, so 15 ps is left for skew and OCV. Registers on one leaf are
+  within a few picoseconds and need no delay cells. At a span of 30 ps at FF
+  the earliest and the latest register differ by 30 ps plus OCV, which one
+  or two delay cells cover. At SS the same tree gives 50 ps, which costs a
+  path at most 6% of the period and fits in the 141 ps that the MATCH stage
+  leaves (889 - 27 - 50 - 30 - 31 of data OCV - 610 of logic and wire).
+- Insertion. OCV of 5%, early and late, acts on ``U``, about ``L`` less the
+  60 ps of the root and its first branch that every register shares. It
+  costs 0.1 ``U`` of setup at SS and of hold at FF. We hold the setup cost
+  to 40 ps, so ``U`` stays within 400 ps and ``L`` within 450 ps at SS. At FF
+  that is 270 ps and a hold cost of 21 ps, which adds to the skew figure
+  above.
+- Macro clock lead. The macros' single Liberty view asks 50 ps of hold at
+  every corner and is derated by 10%. A scan flop next to the macro gives
+  33 ps of clock to output and about 2 ps of wire at FF, so with 8 ps of
+  uncertainty and about 5 ps of OCV on the tap's own branch the macro clock
+  must arrive at least 50 + 8 + 5 - 35 = 28 ps before the channel
+  registers at FF, which is about 47 ps at SS. We place the tap 50 ps early
+  at SS. On the setup side the lead adds to the READ stage (240 ps of macro
+  output and 30 ps of setup, with more than 500 ps to spare) and comes off
+  the BANK stage's path into the macro (50 ps of clock to output and 50 ps
+  of the macro's setup, also with more than 500 ps to spare), so setup sets
+  no tighter bound.
+
+Clock tree
+~~~~~~~~~~
+
+- Clock gates stand at their registers. A gate whose registers span more than
+  40 um, or number more than 64, is copied, one copy for each part of its
+  registers, until a part spans 40 um or has fewer than eight registers. A
+  copy is sized by its load and shares the gate's enable, test enable and
+  clock. A gate that clocked a whole queue entry along the spine would
+  otherwise see its clock about 200 ps before its registers, and its enable
+  check would pay for that.
+- The tree builder builds the register tree and balances the branches behind
+  the gates against the free ones. The flow then balances the latest
+  register of every branch to a common target, a high quantile of the
+  arrivals, with delay buffers in front of the branch's driving cell, so a
+  gate keeps its own lead on its registers.
+- The macros' clock pins leave the tree while it is built and then hang on
+  one buffer for each pair, tapped from the path above the nearest channel
+  register at the lead above.
+- The scan chains are stitched again once the tree is built, in the tree's
+  depth-first order, so that neighbours in a chain share a leaf or the next
+  leaf of one parent, and the chains stay of equal length with the same ends.
 
 Verification
 ------------

@@ -44,8 +44,51 @@ proc pin_arrival {iterm} {
 }
 
 proc pair_arrival {pair} {
-  estimate_parasitics -placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   expr {([pin_arrival [lindex $pair 0]] + [pin_arrival [lindex $pair 1]]) / 2}
+}
+
+# Tree nets that drive only other tree cells get double width and spacing.
+proc apply_trunk_rule {} {
+  global clock_net trunk_rule
+  set nets [list $clock_net]
+  set trunks 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      set tree_cells 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        incr tree_cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      # Delay buffers of the balance drive one cell next to them and need no rule.
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
+      if {$loads > 0 && $loads == $tree_cells && ![string match clkbal_* $driver]} {
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+        incr trunks
+      }
+    }
+    set nets $next
+  }
+  puts "trunk nets with $trunk_rule: $trunks"
+}
+
+# Placement estimates put the tree's upper nets, which are long and carry many loads, 20 to 55 ps
+# earlier than global routing does, so the tree is judged on routed estimates.
+proc clock_wires {} {
+  global_route
+  estimate_parasitics -global_routing
 }
 
 # MACRO CLOCK PINS
@@ -63,7 +106,82 @@ foreach inst [$block getInsts] {
   lappend sram_pins $iterm
 }
 
+# CLOCK GATE CLONES
+# A write-back queue entry's registers lie along the whole spine and a channel's registers run 80 um
+# down the channel, so one gate would clock them through a tree of its own and see its clock 200 ps
+# before them, which the gate's enable check pays for. The sinks of a gate are cut in halves along
+# their longer side until a part spans no more than the reach, or until a half would fall below
+# the smallest part, and each part gets its own copy of the gate at its middle, wired to the same
+# enable, test enable and clock.
+proc split_sinks {sinks} {
+  global clock_gate_reach clock_gate_sinks clock_gate_min_sinks dbu
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $clock_gate_reach * $dbu && [llength $sinks] <= $clock_gate_sinks} {
+    return [list $sinks]
+  }
+  if {[llength $sinks] < 2 * $clock_gate_min_sinks} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] < 2} continue
+  set parts [split_sinks $sinks]
+  for {set part 0} {$part < [llength $parts]} {incr part} {
+    set members [lindex $parts $part]
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 2}]] / double([llength $members]))}]
+    # Each copy drives its part straight away, so it is sized by its load.
+    set size [expr {[llength $members] <= 8 ? "x2" : ([llength $members] <= 24 ? "x4" : "x8DC")}]
+    set master [[ord::get_db] findMaster [regsub {^ICGx[0-9a-zA-Z]+_} [[$gate getMaster] getName] "ICG${size}_"]]
+    if {$master eq "NULL"} {
+      error "no clock gate of size $size for [$gate getName]"
+    }
+    if {$part == 0} {
+      set copy $gate
+      $copy swapMaster $master
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_clone$part"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$part"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock gates: [llength $gates], clones added: $clones"
+global_connect
+legalize
+
 # REGISTER TREE
+# The tree builder balances the branches behind the gates against the free ones itself.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
 
@@ -99,14 +217,109 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their loads: $moved"
 legalize
-estimate_parasitics -placement
+create_ndr -name $trunk_rule -width $trunk_scale -spacing $trunk_scale
+apply_trunk_rule
+
+# LATENCY BALANCE
+# The tree builder leaves the register arrivals about 100 ps apart, the branches behind clock gates
+# against the free ones. Each branch whose latest register is earlier than the target by more than
+# a delay step gets buffers at the input of its driving cell, so its gate keeps its lead on its own
+# registers. The target is a high quantile of the arrivals, so that a few late registers do not
+# delay the whole tree. Each round measures again and goes one level further down.
+proc tree_loads {net} {
+  set branches {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend branches [list $inst $iterm [$output getNet]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $branches $registers]
+}
+
+# Earliest and latest register arrival below a tree net
+proc span_below {net} {
+  global spans
+  if {[dict exists $spans $net]} {
+    return [dict get $spans $net]
+  }
+  lassign [tree_loads $net] branches registers
+  set arrivals [lmap iterm $registers {pin_arrival $iterm}]
+  foreach branch $branches {
+    lappend arrivals {*}[span_below [lindex $branch 2]]
+  }
+  set value [expr {[llength $arrivals] ? [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] : {}}]
+  dict set spans $net $value
+  return $value
+}
+
+# A branch whose latest register is early by half a step or more gets delay buffers. Any other
+# branch is looked at one level down.
+proc balance_branch {net target} {
+  global balance_step balance_max_steps balance_buffer balance_count
+  lassign [tree_loads $net] branches registers
+  foreach branch $branches {
+    lassign $branch inst input output
+    set span [span_below $output]
+    if {[llength $span] == 0} continue
+    set room [expr {$target - [lindex $span 1]}]
+    if {$room < $balance_step / 2} {
+      balance_branch $output $target
+      continue
+    }
+    set steps [expr {min(round($room / $balance_step), $balance_max_steps)}]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    for {set step 0} {$step < $steps} {incr step} {
+      incr balance_count
+      insert_buffer -buffer_cell $balance_buffer -load_pins [list [timing_pin $input]] \
+        -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count -location $location
+    }
+  }
+}
+
+set balance_count 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  clock_wires
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      lappend arrivals [pin_arrival $clock_pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {$round == 0} {
+    set target [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
+  }
+  puts [format "balance round %d: registers %.1f to %.1f ps, target %.1f ps" $round \
+    [lindex $arrivals 0] [lindex $arrivals end] $target]
+  set spans [dict create]
+  set before $balance_count
+  balance_branch $clock_net $target
+  puts "balance round $round: [expr {$balance_count - $before}] buffers"
+  if {$balance_count == $before} break
+  legalize
+}
+clock_wires
 
 # MACRO TAPS
 # Each macro pair hangs on one buffer between its two clock pins. The buffer's input moves along the
 # tree path above the channel register nearest the pins until the pins arrive close to the channel
-# registers' mean arrival less the lead. The placement estimate reads the tap's branch wire, which
+# registers' mean arrival less the lead. The routed estimate reads the tap's branch wire, which
 # a pick by the tap's own arrival misses by up to 100 ps.
 set taps [open $reports/4_1_sram_taps.txt w]
+global_route -start_incremental
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set pair {}
@@ -211,16 +424,42 @@ foreach region [$block getRegions] {
     set error $next_error
     if {$error < 0} break
   }
+
+  # A pin still early by more than the tolerance gets delay buffers in front of the tap.
+  set error [expr {[pair_arrival $pair] - $goal}]
+  set added 0
+  while {$error < -$sram_tap_tolerance && $added < $balance_max_steps} {
+    incr balance_count
+    incr added
+    lassign [[$buffer_input getInst] getLocation] tap_x tap_y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list [timing_pin $buffer_input]] \
+      -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+    set error [expr {[pair_arrival $pair] - $goal}]
+  }
   set arrival [pair_arrival $pair]
-  puts $taps [format "%-8s registers %4d  goal %.1f  macro clock %.1f  tap %s (level %d of %d)" \
-    [$region getName] $count $goal $arrival [[lindex $path $level] getName] $level [llength $path]]
+  puts $taps [format "%-8s registers %4d  goal %.1f  macro clock %.1f  tap %s (level %d of %d, %d delay buffers)" \
+    [$region getName] $count $goal $arrival [[lindex $path $level] getName] $level [llength $path] $added]
 }
 legalize
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # PORT BUDGETS
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# TREE HOLD
+# Timing repair would resize tree cells within the skew limit and undo the balance, so the tree's
+# cells are left as they are from here on.
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf_|clkbal_|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]] ||
+      [string match *_sram_clock* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr tree_cells
+  }
+}
+puts "tree cells kept: $tree_cells"
 
 # TAP CHECK
 foreach iterm $sram_pins {
@@ -230,42 +469,17 @@ close $taps
 report_clock_latency -digits 1
 
 # TIMING REPAIR
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 # TRUNK RULE
-# Tree nets that drive only other tree cells get double width and spacing.
-create_ndr -name $trunk_rule -width $trunk_scale -spacing $trunk_scale
-set nets [list $clock_net]
-set trunks 0
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    set loads 0
-    set tree_cells 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr loads
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-      incr tree_cells
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    if {$loads > 0 && $loads == $tree_cells} {
-      assign_ndr -ndr $trunk_rule -net [$net getName]
-      incr trunks
-    }
-  }
-  set nets $next
-}
-puts "trunk nets with $trunk_rule: $trunks"
+# The rule goes on the tree nets that the balance and the taps added too.
+apply_trunk_rule
 
 write_db $build/4_1_cts.odb

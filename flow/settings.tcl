@@ -91,21 +91,33 @@ set clock_slew_limit 60        ;# clock pins at typical, in ps
 
 # CLOCK TREE
 set clock_wire_layer M5        ;# estimates for clock wires, where the trunk runs
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# SLVT tree cells: the insertion delay, and with it the 5% variation on the branches that two
+# registers do not share, falls by about a fifth against LVT.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 60         ;# at 30 the reserve for legalizing and routing took all of it
 set clock_leaf_reach 20.0      ;# leaf buffer to the middle of its loads, in um
+set clock_gate_reach 40.0      ;# largest span of the registers behind one clock gate, in um
+set clock_gate_sinks 64        ;# most registers behind one clock gate
+set clock_gate_min_sinks 4     ;# fewest registers behind a copy of a clock gate
+set balance_buffer BUFx2_ASAP7_75t_SL
+set balance_step 21.0          ;# median slow-corner delay that one such buffer adds
+set balance_quantile 0.99      ;# share of the registers at or before the target arrival
+set balance_max_steps 3        ;# buffers in front of one cell in one round
+set balance_rounds 4
 set trunk_rule clock_trunk
 set trunk_scale *2             ;# width and spacing of the trunk against each layer's own
 
 # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
 set sram_clock_pin clk
-set sram_clock_lead 30.0
+set sram_clock_lead 50.0         ;# at SS, about 30 ps at FF, from the macros' 50 ps hold
 set sram_clock_buffer BUFx12_ASAP7_75t_L  ;# a BUFx4 gave the macro clock pins 88 ps at typical
 set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
 set sram_tap_tolerance 10.0
 
 set hold_margin 10
+
+# SCAN RESTITCH
 
 # SHIFT HOLD
 
@@ -122,6 +134,7 @@ set route_iterations 64
 
 # ECO
 set eco_setup_margin 5.0
+set eco_rounds 2
 
 # FINISH
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -47,6 +47,48 @@ foreach inst [$block getInsts] {
 }
 puts $summary "cells $cells"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+
+# CELLS BY CLASS
+# Tree cells include the clock gates and their copies. A hold buffer counts as a scan-link buffer
+# when its chain of hold buffers ends on a scan input.
+proc feeds_scan_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SI"} {
+        return 1
+      }
+      if {[string match hold* [[$load getInst] getName]] && [feeds_scan_input [$load getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set classes [dict create logic 0 repair 0 tree 0 hold 0 hold_scan 0 taps 0 fill 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} continue
+  if {[string match *TAPCELL* [$master getName]]} {
+    dict incr classes taps
+  } elseif {[$master getType] ne "CORE"} {
+    dict incr classes fill
+  } elseif {[regexp {^(clkbuf_|clkbal_|clkload)} $name] || [string match *_sram_clock* $name] ||
+            [string match ICG* [$master getName]]} {
+    dict incr classes tree
+  } elseif {[string match hold* $name]} {
+    dict incr classes [expr {[feeds_scan_input $inst] ? "hold_scan" : "hold"}]
+  } elseif {[regexp {^(rebuffer|wire|split|input|output|buffer|max_cap|max_length|load_slew|place)[0-9]} $name]} {
+    dict incr classes repair
+  } else {
+    dict incr classes logic
+  }
+}
+dict for {class count} $classes {
+  puts $summary "cells_$class $count"
+}
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt_cells / $cells}]]
 puts $summary "hold_buffers $hold_buffers"
 

@@ -96,14 +96,18 @@ if {[llength $register_arrivals] == 0} {
 # FIGURES
 set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
 set register_mean [mean $register_arrivals]
-puts "note: [llength $register_arrivals] register and [llength $macro_arrivals] macro clock pins, latest rising arrival at the slow corner"
+puts "note: [llength $register_arrivals] register and [llength $macro_arrivals] macro clock pins, latest rising arrival at the [setting CLOCK_CORNER slow] corner"
 figure clock_skew_ps $register_skew
 figure clock_insertion_ps $register_mean
 figure clock_insertion_max_ps [tcl::mathfunc::max {*}$register_arrivals]
 set misses {}
-set max_skew [setting CLOCK_MAX_SKEW_PS 50]
+set max_skew [setting CLOCK_MAX_SKEW_PS required]
 if {$register_skew > $max_skew} {
   lappend misses "register skew [format %.1f $register_skew] ps is over $max_skew ps"
+}
+set max_insertion [setting CLOCK_MAX_INSERTION_PS required]
+if {[tcl::mathfunc::max {*}$register_arrivals] > $max_insertion} {
+  lappend misses "register insertion [format %.1f [tcl::mathfunc::max {*}$register_arrivals]] ps is over $max_insertion ps"
 }
 if {$macros > 0} {
   if {[llength $macro_arrivals] != $macros} {
@@ -117,8 +121,8 @@ if {$macros > 0} {
   figure macro_clock_offset_ps $offset
 
   # The macros need their clock early for hold, and each picosecond also comes off the READ stage.
-  set offset_min [setting CLOCK_OFFSET_MIN_PS 10]
-  set offset_max [setting CLOCK_OFFSET_MAX_PS 50]
+  set offset_min [setting CLOCK_OFFSET_MIN_PS required]
+  set offset_max [setting CLOCK_OFFSET_MAX_PS required]
   if {$offset < $offset_min || $offset > $offset_max} {
     lappend misses "macro clock offset [format %.1f $offset] ps is outside $offset_min to $offset_max ps"
   }
