@@ -44,3 +44,39 @@ What failed or went unchecked:
   hold ends at 9.4 ps, short of the 10 ps aimed at.
 - The worst setup path now runs through an SLVT port buffer on
   ``req_data[14]``.
+
+ECO rounds on the balanced tree
+-------------------------------
+
+With the balanced clock tree of ``clock_structure.rst`` the routed layout
+came to the ECO at -34.5 ps of setup at SS, on paths from the cursor lane and
+the queue in the spine to the address and write-data registers of the far
+east banks. The balance took away the skew that had favoured them: the
+launch register now arrives about 20 ps after the capture register, where
+the old tree had them the other way round. The ECO repairs from the
+extraction of the routed layout, then reroutes the nets that it changed,
+which takes part of its gain back.
+
+======================================== ============ ============= ============
+Run (``6_0_eco``, setup at SS)           Repair       After reroute Kept
+======================================== ============ ============= ============
+One round, setup margin 5 ps             -13.0 ps     -12.0 ps      no
+One round, margin 15 ps                  -10.5 ps     -17.9 ps      no
+One round, speed priced low in area      -9.9 ps      -16.8 ps      no
+Two rounds, margin 5 ps                  -6.7 ps      -7.2 ps       yes
+Three rounds, margin 5 ps                -7.2 ps      -7.1 ps       no
+======================================== ============ ============= ============
+
+The second round repairs from the first round's extraction, so what the
+reroute took back is seen and repaired again. A third round gained nothing:
+the repair reports that further steps cost more area than the timing is
+worth at its price, and the remaining paths are long spine-to-bank wires
+whose slack depends on the clock arrival at their two ends. Hold at FF stays
+at +11.3 ps. A larger margin or a lower price for speed gave more on the
+repair's own estimate but lost more in the reroute, so neither was kept.
+
+Setup at SS is left at -7.2 ps (total -247 ps) in the flow's own
+extraction; sign-off reads -17.6 ps on 99 endpoints (``closing_signoff.rst``). Closing it needs clock arrival that
+favours these paths (delay on the capture leaves of the far banks' channel
+registers), which the ECO does not touch, since the tree is held as the
+balance left it.

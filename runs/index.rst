@@ -15,9 +15,20 @@ eco                      294aa6e  ECO routed  +3.7     0          +9.4 FF    159
 clock_slew               294aa6e  ECO routed  +6.2     0          +11.1 FF   74       0     12,768 um2
 second_signoff           294aa6e  sign-off    -3.2     -3.2       +0.7       n/a      0     12,712 um2
 final_partial            294aa6e  sign-off    +5.6     0          +5.8 FF    n/a      0     12,768 um2
+overflow (no swelling)   294aa6e  global rt   -206.8   n/a        +7.0 FF    242      n/a   n/a
+overflow (swelling 1.5)  294aa6e  routed      -25.0    n/a        +10.3 FF   40       0     n/a
+overflow (MATCH pocket)  294aa6e  global rt   -124.7   n/a        +4.4 FF    51       n/a   n/a
+clock (placement est.)   294aa6e  global rt   -74.1    -4,492.9   +10.3 FF   168      n/a   12,276 um2
+clock (rule on delays)   294aa6e  global rt   -32.1    -1,383.0   +10.6 FF   293      n/a   12,603 um2
+clock_structure          294aa6e  ECO routed  -7.2     -247.1     +11.2 FF   95       0     12,510 um2
+closing_signoff          294aa6e  sign-off    -17.6    -404       +11.0      95       0     12,514 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``first_placement.rst``, ``first_route.rst``, ``first_signoff.rst``,
-``eco.rst``, ``clock_slew.rst``, ``second_signoff.rst``. Figures of the sign-off rows are the sign-off
-command's; the others are the flow's own extraction.
+``eco.rst``, ``clock_slew.rst``, ``second_signoff.rst``,
+``global_route_overflow.rst`` (the three overflow rows),
+``clock_structure.rst`` (the clock rows) and ``closing_signoff.rst``.
+Figures of the sign-off rows are the sign-off command's, those of the
+global-route rows the flow's global-route estimates, and the others the
+flow's own extraction.
