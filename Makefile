@@ -163,7 +163,7 @@ VIEW_CORNERS = slow typical fast
 VIEW_LIBERTY_slow = $(SYNTH_LIBERTY)
 VIEW_LIBERTY_typical = $(TYPICAL_LIBERTY)
 VIEW_LIBERTY_fast = $(FAST_LIBERTY)
-HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN)_scan_chains.txt \
   $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
@@ -172,6 +172,10 @@ $(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl
 	MODE=func $(BEHIND_TREE) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE=6_2_handoff PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) $(LAYOUT) -log $(LOG_DIR)/6_2_handoff.log flow/6_2_handoff.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_2_handoff.log; exit 1)
 
 $(HANDOFF)/$(DESIGN).v $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF)/$(DESIGN).lef
+
+# Chain order as built, from scan_in to scan_out, traced in the hand-off netlist
+$(HANDOFF)/$(DESIGN)_scan_chains.txt: $(HANDOFF)/$(DESIGN).v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< --order $@
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF)

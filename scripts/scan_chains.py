@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="file for the testbench's chain lengths and inversions")
+    parser.add_argument("--order", help="file for the chain order: chain, position from scan_in, flop")
     args = parser.parse_args()
 
     try:
@@ -118,6 +119,7 @@ def main():
     flops = [i for i in top.instances if FLOP.match(i.cell)]
     chained = set()
     lines = []
+    order = []
     failed = False
     for index in range(args.chains):
         try:
@@ -127,6 +129,7 @@ def main():
             failed = True
             continue
         chained.update(m.name for m in members)
+        order.extend(f"{index} {position} {member.name}" for position, member in enumerate(members))
         print(f"chain {index}: {length} stages, {'inverting' if inverted else 'not inverting'}")
         lines.append(f"+chain_length_{index}={length}")
         lines.append(f"+chain_invert_{index}={inverted}")
@@ -142,6 +145,9 @@ def main():
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+    if args.order:
+        with open(args.order, "w") as handle:
+            handle.write("\n".join(order) + "\n")
     return 0
 
 
