@@ -108,9 +108,11 @@ First review
      - The macros' 50 ps hold requirement at FF makes repair add thousands of
        delay cells.
      - low
-     - Macro clock pins on a tap about 30 ps earlier than the channel
-       registers.
-     - Hold at FF in each routed run; delay-cell count in the run record
+     - Macro clock pins on a tap 50 ps earlier than the channel registers
+       at SS (30 ps at FF), derived from the macros' hold in the
+       specification's clock budgets.
+     - Hold at FF in each routed run; own clock check (macro lead at SS and
+       FF); hold-buffer count in the clock structure record
    * - R13
      - Read pins in the lowest 37 um of a macro sit at the die edge in the
        south row; stacked member tables face no channel.

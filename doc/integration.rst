@@ -11,24 +11,26 @@ Views
 ``make handoff`` writes the views into ``build/mesolite_spr/handoff/``
 from the finished layout.
 
-=============================== ==============================================
-File                            Contents
-=============================== ==============================================
-``mesolite_spr.gds``            Layout with fill and the kit's cells merged,
-                                the macros as empty named cells
-``mesolite_spr.lef``            Abstract: outline, pins, obstructions on M1 to
-                                M7, supply pins on M7
-``mesolite_spr.v``              Netlist with scan and the macros as instances,
-                                without fill, tap and decap cells
-``mesolite_spr_slow.lib``       Timing view at SS 0.63 V 100 C
-``mesolite_spr_typical.lib``    Timing view at TT 0.70 V 25 C
-``mesolite_spr_fast.lib``       Timing view at FF 0.77 V 0 C
-``mesolite_spr_slow.spef``      Parasitics for each corner. The kit has one
-``mesolite_spr_typical.spef``   set of extraction rules, so the three files
-``mesolite_spr_fast.spef``      hold the same extraction.
-``mesolite_spr_func.sdc``       Constraints of the ``func`` mode
-``mesolite_spr_shift.sdc``      Constraints of the ``shift`` mode
-=============================== ==============================================
+================================= ==============================================
+File                              Contents
+================================= ==============================================
+``mesolite_spr.gds``              Layout with fill and the kit's cells merged,
+                                  the macros as empty named cells
+``mesolite_spr.lef``              Abstract: outline, pins, obstructions on M1 to
+                                  M7, supply pins on M7
+``mesolite_spr.v``                Netlist with scan and the macros as instances,
+                                  without fill, tap and decap cells
+``mesolite_spr_slow.lib``         Timing view at SS 0.63 V 100 C
+``mesolite_spr_typical.lib``      Timing view at TT 0.70 V 25 C
+``mesolite_spr_fast.lib``         Timing view at FF 0.77 V 0 C
+``mesolite_spr_slow.spef``        Parasitics for each corner. The kit has one
+``mesolite_spr_typical.spef``     set of extraction rules, so the three files
+``mesolite_spr_fast.spef``        hold the same extraction.
+``mesolite_spr_func.sdc``         Constraints of the ``func`` mode
+``mesolite_spr_shift.sdc``        Constraints of the ``shift`` mode
+``mesolite_spr_scan_chains.txt``  Chain order as built: chain, position from
+                                  ``scan_in``, flop
+================================= ==============================================
 
 Each timing view is written in a session that loads only its own corner,
 from constraints without driving cells. With several corners loaded, a fast
@@ -65,20 +67,55 @@ of these differ:
 Placement and pins
 ------------------
 
-- The block is about 309 x 207 um. The lookup links (``req_*``, ``rsp_*``)
-  are on the west edge and must face the match-action stage. Clock, reset,
-  events and scan are on the south edge.
-- Signals use M1 to M7. The supply pins are the M7 straps of the block's
-  grid, so the top connects to them from above M7.
+- The outline is 309.312 x 207.120 um (core 307.152 x 204.960 um, 1.08 um
+  in from the die edge), a rectangle of 1.49:1. The top places the four
+  copies with their west edge, which carries the lookup links, facing the
+  match-action stage.
+- The abstract obstructs M1 to M7 over the whole block, so the top routes
+  over it on M8 and M9 only. It needs no halo beyond its own spacing rules:
+  the pins lie on the die edge and the block keeps its cells 1.08 um inside.
+- Pins by edge, as the LEF gives them:
+
+  ====== ====== =========================================================
+  Edge   Layer  Pins
+  ====== ====== =========================================================
+  west   M4     195 pins (``req_*``, ``rsp_*``) from y 3.1 to 204.0 um.
+                The pin placer ordered them by their port registers, so
+                request and result bits interleave; the LEF gives each
+                pin's place.
+  south  M5     37 pins from x 3.1 to 39.0 um, west to east:
+                ``scan_in[0..7]``, ``clk``, ``scan_out[0..7]``,
+                ``scan_en``, ``evt_data`` (bits 0, 10 to 15, 1 to 9),
+                ``evt_ready``, ``evt_valid``, ``rst_n``
+  ====== ====== =========================================================
+
+- The supply pins are the M7 straps of the block's grid, ``VDD`` and ``VSS``
+  in turn at a 10.8 um pitch across the whole width, 0.544 um wide. The
+  top's M8 straps cross them and connect with vias.
 - The 20 macros have no layout in the kit. The GDS holds them as empty
   cells, which the top's GDS merge must fill or keep as black boxes in the
   same way.
 
-Timing
-------
+Clock
+-----
 
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
+- Insertion delay from the ``clk`` pin to the registers, as a mean arrival
+  in the closing sign-off run (layout of commit 894a591): 381.9 ps at SS,
+  294.4 ps at TT and 246.8 ps at FF. The top balances its own tree to these
+  figures. The timing views carry the same latency in their arcs.
+- The registers on port paths lie within 42.4 ps of their mean arrival,
+  which is what the port budgets count from.
+- Inside the block the register arrivals span 72.2 ps at SS and 43.1 ps at
+  FF (own clock check, against budgets of 50 and 30 ps that are not met
+  yet), and the macros' clock pins are tapped 46.3 ps at SS and 28.6 ps at
+  FF on average before their channel registers (see the specification's
+  clock budgets).
+
+Timing
+------
+
 - Inputs and outputs of the lookup links are budgeted at 580 ps outside the
   block, and the event stream, scan and reset at 400 ps, each counted from
   the mean clock arrival at the block's registers. The top must meet these
@@ -90,30 +127,57 @@ Timing
 - ``scan_en`` must be held at 0 in functional operation. In shift it is
   timed with its 400 ps budget to every scan and clock-gate test pin.
 
+Power
+-----
+
+- Supplies ``VDD`` (0.7 V nominal) and ``VSS``, on the M7 straps above.
+- The block's power at its workload, and its static IR drop with the grid fed
+  at its M7 straps, from the closing sign-off run: 125.1 mW at TT, of which
+  100.2 mW the macros, and a worst static drop of 0.83% on VDD (5.8 mV) and
+  0.68% on VSS.
+- The specification's limit of 3% per rail is shared between the levels,
+  since their drops add. The block's own drop leaves about 2.2% of the 3% to
+  the top's grid and bumps.
+- The specification budgets the macros at 2.0 mW for each 256x128 macro and
+  1.2 mW for each 256x64, 36.8 mW in all. The sign-off run took their power
+  from their Liberty view at the workload's activity, 100.2 mW, so its IR
+  figure is on the safe side of the specification's. Both rest on the
+  macros' typical-only model and are estimates.
+
 Reset and start-up
 ------------------
 
 ``rst_n`` is synchronous and active low. It must be low for at least 4
 cycles. After it rises the block clears its 20 macros in 256 cycles and then
-returns eight credits in cycles 259 to 266. The sender must reset its credit
-count to zero together with the block.
+returns eight credits in cycles 259 to 266. During reset and clearing,
+``req_credit``, ``rsp_valid`` and ``evt_valid`` are low. The sender must
+reset its credit count to zero together with the block.
 
 Scan
 ----
 
-Eight chains of about 1,830 flops each run from ``scan_in[i]`` to
-``scan_out[i]``. The kit's scan flop has only an inverted output, so a chain
-inverts where its number of flops is odd. The chains were stitched by
-placement, and each ends on a register that reset clears, so ``scan_out`` is
-known after reset in functional mode.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: six of 1,831 flops
+  and two (3 and 7) of 1,832. The kit's scan flop has only an inverted output,
+  so a chain of an odd number of flops inverts.
+- The chains are stitched in the clock tree's depth-first order after the
+  tree is built, so that neighbours share a clock leaf. Each ends on a
+  register that reset clears, so ``scan_out`` is known after reset in
+  functional mode.
+- The order as built, from ``scan_in`` to ``scan_out``, is in
+  ``mesolite_spr_scan_chains.txt`` in the hand-off folder, traced from the
+  hand-off netlist.
+- ``scan_en`` has a 400 ps budget and reaches every scan-enable and clock-gate
+  test pin through its own buffer tree. Shift at 10 ns has +7.50 ns of
+  setup slack.
 
-Power
------
+What rests on estimates
+-----------------------
 
-The block's macro power is taken as 2.0 mW for each 256x128 macro and 1.2 mW
-for each 256x64, 36.8 mW in all. The IR-drop limit of 3% per rail is the
-block's own share. The top's grid drop adds to it, so the chip's budget must
-split the supply drop between the two levels.
+- The macros have one typical Liberty view, used at every corner with a 10%
+  derate, so every path into or out of a macro rests on it.
+- Power and IR drop use the specification's macro powers.
+- The kit has one set of extraction rules, so the three corners share one
+  extraction.
 
 Known limits
 ------------
