@@ -285,8 +285,8 @@ or more with one enable (descriptor entries, queue entries, receiver
 entries, bank write and read registers, cursor registers) are gated through
 a clock-gate wrapper around the kit's ICG cell with ``scan_en`` on its test
 enable. Every flop is a scan flop on one of eight chains of about equal
-length, stitched by placement. The kit's scan flop has only an inverted
-output, so chains invert.
+length, stitched by placement and again in clock-tree order once the tree
+is built. The kit's scan flop has only an inverted output, so chains invert.
 
 ======== ======== ============ ==========================================
 Mode     Period   ``scan_en``  Use
