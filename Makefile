@@ -33,12 +33,13 @@ SYNTH_SDC = constraints/func.sdc
 SYNTH_EFFORT ?= high
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* DFFHQNV* DFFHQNH2V*
 
-export DESIGN BUILD LOG_DIR REPORT_DIR THREADS PLATFORM_DIR HOOK_DIR
+export DESIGN BUILD LOG_DIR REPORT_DIR THREADS PLATFORM_DIR HOOK_DIR EXTRACTOR
 export SYNTH_LIBERTY FAST_LIBERTY TYPICAL_LIBERTY MACRO_LIBERTY LEF_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_GDS LAYOUT_TECH
 export SIGNOFF_DIR RTL_FILES SYNTH_SDC SYNTH_EFFORT DONT_USE_CELLS
 
 # TARGETS
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/clocks_and_ports.tcl
+EXTRACTION = flow/parasitics.tcl flow/extract.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place report picture cts route final handoff check-views check-views-bad route-report check-floorplan early ci clean-layout FORCE
@@ -122,7 +123,7 @@ $(eval $(call layout_stage,4_2_scan_restitch,4_1_cts.odb,flow/legalize.tcl,$(BEH
 $(eval $(call layout_stage,4_3_shift_hold,4_2_scan_restitch.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
 $(eval $(call layout_stage,5_1_global_route,4_3_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl $(EXTRACTION),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_finish,6_0_eco.odb,,$(BEHIND_TREE)))
 
 # REPORTS
@@ -136,7 +137,7 @@ ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPO
 route-report: $(ROUTE_REPORTS)
 
 define stage_report
-$(REPORT_DIR)/$(1)_$(2)_summary.txt: $(call stamp,flow/stage_report.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/$(1).odb) $(STAMPS)/settings/3_5_timing_report.sha
+$(REPORT_DIR)/$(1)_$(2)_summary.txt: $(call stamp,flow/stage_report.tcl flow/open_design.tcl $(EXTRACTION) $(CONSTRAINTS) $(BUILD)/$(1).odb) $(STAMPS)/settings/3_5_timing_report.sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	MODE=$(2) $(BEHIND_TREE) STAGE=$(1)_report REPORTED=$(1) PREVIOUS=$(BUILD)/$(1).odb $(LAYOUT) -log $(LOG_DIR)/$(1)_$(2)_report.log flow/stage_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/$(1)_$(2)_report.log; exit 1)
 endef
@@ -167,7 +168,7 @@ HANDOFF_FILES = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DES
   $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
-$(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl $(CONSTRAINTS) $(VIEW_CONSTRAINTS) $(BUILD)/6_1_finish.odb) $(STAMPS)/settings/6_2_handoff.sha
+$(HANDOFF)/$(DESIGN).lef: $(call stamp,flow/6_2_handoff.tcl flow/open_design.tcl $(EXTRACTION) $(CONSTRAINTS) $(VIEW_CONSTRAINTS) $(BUILD)/6_1_finish.odb) $(STAMPS)/settings/6_2_handoff.sha
 	@mkdir -p $(LOG_DIR) $(HANDOFF)
 	MODE=func $(BEHIND_TREE) VIEW_CORNERS="$(VIEW_CORNERS)" STAGE=6_2_handoff PREVIOUS=$(BUILD)/6_1_finish.odb HANDOFF=$(HANDOFF) $(LAYOUT) -log $(LOG_DIR)/6_2_handoff.log flow/6_2_handoff.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/6_2_handoff.log; exit 1)
 

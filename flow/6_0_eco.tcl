@@ -1,5 +1,6 @@
 source flow/open_design.tcl
 source flow/legalize.tcl
+source flow/parasitics.tcl
 
 # Pins of each signal net with the place of their cells, to find the nets that the ECO touched.
 proc net_pins {} {
@@ -19,8 +20,7 @@ proc net_pins {} {
 
 proc extracted_parasitics {spef} {
   global env
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  extract_spef $spef
   foreach corner $env(CORNERS) {
     read_spef -corner $corner $spef
   }

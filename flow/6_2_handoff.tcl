@@ -1,4 +1,5 @@
 source flow/open_design.tcl
+source flow/parasitics.tcl
 
 set handoff $::env(HANDOFF)
 
@@ -20,9 +21,10 @@ write_verilog -remove_cells $physical_only $handoff/$block_name.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(VIEW_CORNERS) {
-  write_spef $handoff/${block_name}_$corner.spef
+set first [lindex $::env(VIEW_CORNERS) 0]
+extract_spef $handoff/${block_name}_$first.spef
+foreach corner [lrange $::env(VIEW_CORNERS) 1 end] {
+  file copy -force $handoff/${block_name}_$first.spef $handoff/${block_name}_$corner.spef
 }
 
 # CONSTRAINTS

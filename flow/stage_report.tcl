@@ -1,4 +1,5 @@
 source flow/open_design.tcl
+source flow/parasitics.tcl
 
 set stage $::env(REPORTED)
 set prefix $reports/${stage}_${mode}
@@ -9,8 +10,7 @@ if {[string match 4_* $stage]} {
 } elseif {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/${stage}_report.spef
+  extract_spef $build/${stage}_report.spef
   read_spef $build/${stage}_report.spef
 }
 

@@ -22,13 +22,16 @@ clock (placement est.)   294aa6e  global rt   -74.1    -4,492.9   +10.3 FF   168
 clock (rule on delays)   294aa6e  global rt   -32.1    -1,383.0   +10.6 FF   293      n/a   12,603 um2
 clock_structure          294aa6e  ECO routed  -7.2     -247.1     +11.2 FF   95       0     12,510 um2
 closing_signoff          294aa6e  sign-off    -17.6    -404       +11.0      95       0     12,514 um2
+correlation (ECO)        294aa6e  ECO routed  -22.3    -1,382.0   +11.0 FF   95       0     12,505 um2
+correlation (sign-off)   294aa6e  sign-off    -22.3    -1,332     +11.0      95       0     n/a
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``first_placement.rst``, ``first_route.rst``, ``first_signoff.rst``,
 ``eco.rst``, ``clock_slew.rst``, ``second_signoff.rst``,
 ``global_route_overflow.rst`` (the three overflow rows),
-``clock_structure.rst`` (the clock rows) and ``closing_signoff.rst``.
-Figures of the sign-off rows are the sign-off command's, those of the
-global-route rows the flow's global-route estimates, and the others the
-flow's own extraction.
+``clock_structure.rst`` (the clock rows), ``closing_signoff.rst`` and
+``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
+slack``). Figures of the sign-off rows are the sign-off command's, those of
+the global-route rows the flow's global-route estimates, and the others the
+flow's own extraction, which from the correlation rows on is OpenROAD's.
