@@ -339,7 +339,55 @@ synthesis (see RTL freeze).
   Decomposition" (sections 3 and 4) is one way to find the groups.
 - Power: M1 and M2 rails, M5 and M6 straps, M5 straps over every macro to its
   M4 supply pins, and an M7 grid whose straps are the block's supply pins.
-  Signals stay on M1 to M7.
+  Under the spine a rail has a via stack to M5 on every second strap pair
+  only (below). Signals stay on M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The M5 straps come in VDD and VSS pairs at a pitch of 5.4 um. Outside the
+spine every strap has a via stack down to every rail of its net. Each stack
+has pads on M3 and M4, and in a strap column they block about 20 of the 125
+M4 tracks in 6 um of height. The spine's horizontal traffic runs on M2, M4
+and M6, and its global-route overflow lay almost only in strap columns. We
+therefore thin the stacks between the macro rows. A rail there keeps its
+stack on one strap pair in two, staggered from rail to rail and between the
+nets, so every strap column keeps half its stacks. Every piece of rail keeps
+the stacks at its two ends.
+
+The budget is 3% of 0.7 V at the typical corner, 21 mV per rail. We take the
+figures below from the kit's wire and via resistances:
+
+- Rail: M1 and M2 of 18 nm, joined by V1 along their whole length, 70.4 and
+  46.2 ohm/um, so r = 27.9 ohm/um together.
+- Stack from M2 to M5: 3 cuts on V2, 2 on V3 and 2 on V4, R = 5.7 + 8.6 +
+  5.9 = 20.2 ohm.
+- Load: a rail feeds 0.54 um of rows. In the sign-off power run of the
+  layout before this grid, the logic draws 24.9 mW of the 125.1 mW at the
+  workload, and the spine 0.68 uW/um2 on average. Its hottest window of
+  10.8 x 1.08 um draws 8.7 uW/um2, so we design for a rail current of
+  j = 8.7 uW/um2 x 0.54 um / 0.7 V = 6.7 uA/um.
+
+With stacks a length L apart along a rail, the rail between them drops
+j r L^2 / 8 at its middle, and each stack carries j L.
+
+======= ======= ========== =========== ============ ============
+Step    L       Rail drop  Stack drop  Local drop   Spine total
+======= ======= ========== =========== ============ ============
+1       5.4 um  0.68 mV    0.73 mV     1.4 mV       3.9 mV
+2       10.8 um 2.7 mV     1.5 mV      4.2 mV       6.7 mV
+4       21.6 um 10.9 mV    2.9 mV      13.9 mV      16.3 mV
+6       32.4 um 24.6 mV    4.4 mV      29.0 mV      31.4 mV
+======= ======= ========== =========== ============ ============
+
+The sign-off run on the previous grid (step 1) measured 3.9 mV at worst in
+the spine (VSS), and 0.83% (5.8 mV) on VDD in the south member-table pocket
+as the worst of the block. The spine total takes that 3.9 mV less its local
+1.4 mV and adds the local drop of each step. Steps up to 4 meet the budget. We use a step of 2: it frees half the
+blocked tracks in the strap columns and keeps a margin of more than 14 mV,
+and with a step of 4 global placement packed the spine tighter, which
+raised its overflow. Sign-off measured 0.95% on VDD and 0.93% on VSS with
+step 2.
 
 Budgets
 -------

@@ -61,6 +61,11 @@ set m7_pitch 10.8
 set m7_offset 2.0
 set m6_m7_cut_pitch {0.34 0.08}  ;# wider than the default array, for via spacing on V6
 
+# Between the macro rows a rail meets a via stack from the M5 straps on every second strap pair
+# only, which frees M4 tracks in the spine. A step of 4 also met the IR budget, but global
+# placement then packed the spine tighter and its overflow rose.
+set spine_via_step 2
+
 # SCAN FLOPS
 # Plain flop and its scan twin, both with only the inverted output
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -24,6 +24,7 @@ clock_structure          294aa6e  ECO routed  -7.2     -247.1     +11.2 FF   95 
 closing_signoff          294aa6e  sign-off    -17.6    -404       +11.0      95       0     12,514 um2
 correlation (ECO)        294aa6e  ECO routed  -22.3    -1,382.0   +11.0 FF   95       0     12,505 um2
 correlation (sign-off)   294aa6e  sign-off    -22.3    -1,332     +11.0      95       0     n/a
+power_grid (spine vias)  294aa6e  ECO routed  -6.2     -45.9      +10.6 FF   45       0     12,541 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -32,6 +33,7 @@ Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``global_route_overflow.rst`` (the three overflow rows),
 ``clock_structure.rst`` (the clock rows), ``closing_signoff.rst`` and
 ``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
-slack``). Figures of the sign-off rows are the sign-off command's, those of
-the global-route rows the flow's global-route estimates, and the others the
-flow's own extraction, which from the correlation rows on is OpenROAD's.
+slack``) and ``power_grid.rst``. Figures of the sign-off rows are the
+sign-off command's, those of the global-route rows the flow's global-route
+estimates, and the others the flow's own extraction, which from the
+correlation rows on is OpenROAD's.
