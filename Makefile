@@ -50,7 +50,7 @@ floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_4_detail_place.odb
 report: $(REPORT_DIR)/3_5_func_timing.rpt $(REPORT_DIR)/3_5_shift_timing.rpt
 picture: $(BUILD)/3_4_detail_place.png
-cts: $(BUILD)/4_3_shift_hold.odb
+cts: $(BUILD)/4_3_hold_repair.odb
 route: $(BUILD)/5_2_detail_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
@@ -78,7 +78,7 @@ SECTION_3_4_detail_place = DETAILED PLACEMENT
 SECTION_3_5_timing_report = REPORTS
 SECTION_4_1_cts = CLOCK TREE
 SECTION_4_2_scan_restitch = SCAN RESTITCH
-SECTION_4_3_shift_hold = SHIFT HOLD
+SECTION_4_3_hold_repair = HOLD REPAIR
 SECTION_5_1_global_route = GLOBAL ROUTING
 SECTION_5_2_detail_route = DETAILED ROUTING
 SECTION_6_0_eco = ECO
@@ -116,14 +116,14 @@ $(eval $(call layout_stage,2_5_power_grid,2_4_tapcell.odb))
 $(eval $(call layout_stage,2_6_scan_swap,2_5_power_grid.odb))
 $(eval $(call layout_stage,3_1_global_place,2_6_scan_swap.odb,flow/bank_regions.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place.odb))
-$(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb,flow/legalize.tcl))
 $(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb,flow/legalize.tcl))
 $(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl,$(TWO_CORNERS)))
 $(eval $(call layout_stage,4_2_scan_restitch,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE)))
-$(eval $(call layout_stage,4_3_shift_hold,4_2_scan_restitch.odb,flow/legalize.tcl,$(BEHIND_TREE) MODE=shift))
-$(eval $(call layout_stage,5_1_global_route,4_3_shift_hold.odb,flow/legalize.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,4_3_hold_repair,4_2_scan_restitch.odb,flow/legalize.tcl flow/scan_links.tcl,$(BEHIND_TREE)))
+$(eval $(call layout_stage,5_1_global_route,4_3_hold_repair.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl $(EXTRACTION),$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl flow/scan_links.tcl $(EXTRACTION),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_finish,6_0_eco.odb,,$(BEHIND_TREE)))
 
 # REPORTS
@@ -132,7 +132,7 @@ $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/ope
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
 # Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
-ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_shift_hold 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
+ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_hold_repair 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
 ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
 route-report: $(ROUTE_REPORTS)
 

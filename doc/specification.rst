@@ -488,10 +488,16 @@ Clock tree
   gate keeps its own lead on its registers.
 - The macros' clock pins leave the tree while it is built and then hang on
   one buffer for each pair, tapped from the path above the nearest channel
-  register at the lead above.
+  register at the lead above. A tap never hangs on a net of the balance's
+  small delay buffers, whose registers its wire of up to 120 um down to the
+  macros made the late end of the tree.
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.
+- Hold is repaired only after the restitch, first in ``func`` and then on
+  the scan links and scan-enable pins alone, with a delay buffer in front of
+  each such pin that misses hold. A buffer at the link's driver would also
+  delay the flop's functional loads.
 
 Verification
 ------------

@@ -1,4 +1,5 @@
 source flow/open_design.tcl
+source flow/legalize.tcl
 
 # PORT BUFFERS
 # The port buffers and the electrical repair see the scan enable free. Its case analysis stops the
@@ -11,8 +12,9 @@ buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Legal places first, so that timing repair sees the wires that the layout will have.
-detailed_placement -max_displacement $max_displacement
+# Legal places first, so that timing repair sees the wires that the layout will have. New buffers
+# inside a region's box join it, or the legalizer would push them out of the spine.
+legalize
 
 # SETUP REPAIR
 # Only the slow-corner views are loaded, so this repairs setup at SS. Hold waits for the clock tree.

@@ -313,6 +313,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 clock_wires
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # MACRO TAPS
 # Each macro pair hangs on one buffer between its two clock pins. The buffer's input moves along the
 # tree path above the channel register nearest the pins until the pins arrive close to the channel
@@ -362,11 +371,13 @@ foreach region [$block getRegions] {
   }
   set goal [expr {$total / $count - $sram_clock_lead}]
 
-  # Path from the leaf to the root, without inverted nets
+  # Path from the leaf up to the root buffer, without inverted nets. A tap's wire down to the macros
+  # would slow a net of the balance's small delay buffers for all its registers, so those are left out.
   set path {}
   foreach entry [tree_ancestors [$nearest getNet]] {
     lassign $entry net inverted gated
-    if {!$inverted && !$gated} {
+    set driver [net_driver $net]
+    if {!$inverted && !$gated && $driver ne "NULL" && ![string match clkbal_* [$driver getName]]} {
       lappend path $net
     }
   }
@@ -394,12 +405,8 @@ foreach region [$block getRegions] {
   set name [$region getName]_sram_clock
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -buffer_name $name -net_name $name \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set buffer_input ""
-  foreach iterm [[[lindex $pair 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer_input [[$iterm getInst] findITerm A]
-    }
-  }
+  set tap [net_driver [[lindex $pair 0] getNet]]
+  set buffer_input [$tap findITerm A]
 
   # Move the tap up or down the path until the pins arrive within the tolerance. A level is worth
   # 40 to 60 ps, so a pin that stays late moves up as long as it lands no more than two tolerances
@@ -468,10 +475,10 @@ foreach iterm $sram_pins {
 close $taps
 report_clock_latency -digits 1
 
-# TIMING REPAIR
+# SETUP REPAIR
+# Hold waits for the restitch, which removes the old scan links.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing

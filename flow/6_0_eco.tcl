@@ -1,5 +1,6 @@
 source flow/open_design.tcl
 source flow/legalize.tcl
+source flow/scan_links.tcl
 source flow/parasitics.tcl
 
 # Pins of each signal net with the place of their cells, to find the nets that the ECO touched.
@@ -52,10 +53,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
-  # The scan links are timed only with the scan enable free.
-  unset_case_analysis [get_ports $scan_enable_port]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports $scan_enable_port]
+  repair_scan_links
 
   # The hold buffers take back most of the setup margin, which a second setup pass restores.
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -124,7 +124,9 @@ set hold_margin 10
 
 # SCAN RESTITCH
 
-# SHIFT HOLD
+# HOLD REPAIR
+set scan_hold_buffer BUFx2_ASAP7_75t_R  ;# in front of a scan or scan-enable pin that misses hold
+set scan_hold_rounds 4
 
 # GLOBAL ROUTING
 # Above the macros, which block M1 to M4, only M6 runs east to west, so the macro walls between
