@@ -192,3 +192,72 @@ Second review
        ``migrating`` as 1 remains between HASH and OUT.
      - Migration model; bench ``workload`` and ``events`` (model rejects an
        old-table answer after the event)
+
+Closure findings
+----------------
+
+These rows come from reading the routed layout and the run records of
+release 1.0 against its sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The spine-centre logic has no home. Swelling in global placement
+       spread the queue over the whole die, and the worst setup path at
+       global route ran 1,382 um from a queue register to bank 7.
+     - high
+     - None in the flow. Held in the spine by a region, the spine-centre
+       logic needs 85 to 98% of the spine, and the logic that a region keeps
+       out went to the front-end strip and the pockets. Keeping the
+       front-end strip for the front end moved the ADDR stage and the
+       arbitration apart. The floorplan section gives the sizes. Computing the write-data
+       select a stage earlier is an architecture change that was not made.
+     - ``runs/spine_placement.rst`` (runs A to C)
+   * - F2
+     - The via stacks of the M5 straps to the rails block about 20 of 125 M4
+       tracks in each strap column, where 41 of the 42 spine overflow edges
+       lay.
+     - medium
+     - A rail under the spine keeps its stack on every second strap pair,
+       derived from the IR budget in the power grid section.
+     - ``runs/power_grid.rst`` and sign-off IR of the closing run
+   * - F3
+     - The flow's extraction read routed setup 10 ps better than sign-off,
+       so the ECO stopped short of sign-off's figure.
+     - high
+     - The flow extracts with OpenROAD, as sign-off does, and the ECO and the
+       stage reports read that extraction.
+     - ``runs/timing_correlation.rst`` and sign-off slack of the closing
+       run
+   * - F4
+     - Macro taps hung on the nets of the balance's small delay buffers and
+       made the registers below them the late end of the tree.
+     - medium
+     - Taps never hang on those nets. Placing the tap buffer at the tapped
+       net and upsizing late branches were tried and not kept.
+     - ``runs/spine_placement.rst`` and the own clock check of the closing
+       run
+   * - F5
+     - Hold repair in the tree stage buffered scan links that the restitch
+       then removed, and shift hold repair buffered links at their driver,
+       which took setup at global route to -262 ps.
+     - medium
+     - Hold repair follows the restitch, and scan links and scan-enable pins
+       get delay buffers in front of the pin alone.
+     - ``runs/spine_placement.rst`` (run D) and sign-off hold in ``shift``
+   * - F6
+     - 27 CRC bits of the hash register rested on random cycles in the
+       sign-off rtl check, and both equivalence checks hold ``scan_en`` low.
+     - medium
+     - A form of six slice terms kept through synthesis proved every
+       point, but its routed layout missed setup, so release 1.1 keeps the
+       former CRC. The 27 points and shift mode stay listed weaknesses.
+     - ``runs/equivalence.rst`` and the sign-off rtl check of the closing
+       run

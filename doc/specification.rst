@@ -337,6 +337,24 @@ synthesis (see RTL freeze).
   from the netlist's connectivity. The density-based clustering of "When
   Clusters Meet Partitions: New Density-Based Methods for Circuit
   Decomposition" (sections 3 and 4) is one way to find the groups.
+- The spine-centre logic (both lanes' merge and copy select, MATCH, UPDATE,
+  the write-back queue with its bus drivers, and the cursor lane) has no
+  region of its own. Grown by density from its 6,875 registers it is 4,660
+  um2 of cells after the scan swap, 5,385 um2 with the cells whose
+  neighbours are mostly in it, about 59% of the logic. Cell area grows by
+  37% from the scan netlist to the routed ECO, so at the placement density
+  of 0.76 it needs 8,400 to 9,700 um2, 85 to 98% of the 9,890 um2 of spine
+  (36.9 um by 268 um). A region keeps other cells out of its box, and in
+  such a box the ADDR stage's compares and the write-bus arbitration were
+  pushed into the front-end strip and the pockets, which cost far more than
+  the spread (``runs/spine_placement.rst``).
+- The two pockets beyond the half-height member tables (53.4 by 42.0 um,
+  2,245 um2 each) are open to any logic. Their cells reach the spine only
+  over the table macros on M5 to M7 or sideways on M6, whose pocket walls
+  carry about 420 tracks in 42 um. A density cap of 30% on them during
+  global placement, with the front-end strip kept for the front end, moved
+  the ADDR stage and the queue's arbitration apart and cost over 200 ps of
+  setup after the tree, so neither is applied.
 - Power: M1 and M2 rails, M5 and M6 straps, M5 straps over every macro to its
   M4 supply pins, and an M7 grid whose straps are the block's supply pins.
   Under the spine a rail has a via stack to M5 on every second strap pair

@@ -25,6 +25,13 @@ closing_signoff          294aa6e  sign-off    -17.6    -404       +11.0      95 
 correlation (ECO)        294aa6e  ECO routed  -22.3    -1,382.0   +11.0 FF   95       0     12,505 um2
 correlation (sign-off)   294aa6e  sign-off    -22.3    -1,332     +11.0      95       0     n/a
 power_grid (spine vias)  294aa6e  ECO routed  -6.2     -45.9      +10.6 FF   45       0     12,541 um2
+spine (A, 221 um box)    294aa6e  placed      n/a      n/a        n/a        n/a      n/a   n/a
+spine (B, whole spine)   294aa6e  placed      -743.6   n/a        n/a        n/a      n/a   n/a
+front end (C, region)    294aa6e  global rt   -295.8   n/a        n/a        n/a      n/a   n/a
+hold order (D)           294aa6e  global rt   -16.2    n/a        +10.5 FF   64       n/a   n/a
+release 1.1 flow (E)     294aa6e  ECO routed  +4.3     0          +11.4 FF   36       0     n/a
+release 1.1 (E, slack)   294aa6e  sign-off    met      0          met        36       n/a   n/a
+provable CRC             crc form ECO routed  -4.5     -40.1      +10.2 FF   n/a      n/a   n/a
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -33,7 +40,8 @@ Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``global_route_overflow.rst`` (the three overflow rows),
 ``clock_structure.rst`` (the clock rows), ``closing_signoff.rst`` and
 ``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
-slack``) and ``power_grid.rst``. Figures of the sign-off rows are the
+slack``), ``power_grid.rst``, ``spine_placement.rst`` (runs A to E and the
+tap runs) and ``equivalence.rst`` (the provable CRC). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.
