@@ -316,9 +316,13 @@ if {[llength $lengths] == $target_chains && [tcl::mathfunc::max {*}$lengths] - [
   lappend problems "chain lengths differ: $lengths"
 }
 set enable_port [$block findBTerm $scan_enable_port]
+# The walk back through repeaters ends at the port, at another driver, or at a net seen before,
+# which only a loop brings back. Repair leaves up to 33 repeaters between the port and a flop.
 foreach flop [dict keys $flops] {
   set net [[$flop findITerm SE] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
     if {[lsearch [$net getBTerms] $enable_port] >= 0} break
     set driver "NULL"
     foreach iterm [$net getITerms] {
