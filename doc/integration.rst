@@ -102,16 +102,17 @@ Clock
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
 - Insertion delay from the ``clk`` pin to the registers, as a mean arrival
-  in the closing sign-off run (layout of commit 894a591): 381.9 ps at SS,
-  294.4 ps at TT and 246.8 ps at FF. The top balances its own tree to these
+  in the sign-off run of release 1.1 (layout of commit 7f141c4): 385.8 ps at
+  SS, 295.7 ps at TT and 246.6 ps at FF. The top balances its own tree to these
   figures. The timing views carry the same latency in their arcs.
-- The registers on port paths lie within 42.4 ps of their mean arrival,
+- The registers on port paths lie within 43.3 ps of their mean arrival,
   which is what the port budgets count from.
-- Inside the block the register arrivals span 72.2 ps at SS and 43.1 ps at
-  FF (own clock check, against budgets of 50 and 30 ps that are not met
-  yet), and the macros' clock pins are tapped 46.3 ps at SS and 28.6 ps at
-  FF on average before their channel registers (see the specification's
-  clock budgets).
+- Inside the block the register arrivals span 83.2 ps at SS and 48.1 ps at
+  FF (own clock check, against budgets of 50 and 30 ps that are not met),
+  and the macros' clock pins are tapped 34.5 ps at SS and 20.5 ps at FF on
+  average before their channel registers, against 40 to 60 and 24 to 36 ps
+  (see the specification's clock budgets). Setup and hold pass at sign-off
+  at every corner with these arrivals.
 
 Timing
 ------
@@ -132,11 +133,11 @@ Power
 
 - Supplies ``VDD`` (0.7 V nominal) and ``VSS``, on the M7 straps above.
 - The block's power at its workload, and its static IR drop with the grid fed
-  at its M7 straps, from the closing sign-off run: 125.1 mW at TT, of which
-  100.2 mW the macros, and a worst static drop of 0.83% on VDD (5.8 mV) and
-  0.68% on VSS.
+  at its M7 straps, from the sign-off run of release 1.1: 124.9 mW at TT, of
+  which 100.2 mW the macros, and a worst static drop of 0.81% on VDD (5.7 mV)
+  and 0.90% on VSS (6.3 mV).
 - The specification's limit of 3% per rail is shared between the levels,
-  since their drops add. The block's own drop leaves about 2.2% of the 3% to
+  since their drops add. The block's own drop leaves about 2.1% of the 3% to
   the top's grid and bumps.
 - The specification budgets the macros at 2.0 mW for each 256x128 macro and
   1.2 mW for each 256x64, 36.8 mW in all. The sign-off run took their power
@@ -167,8 +168,8 @@ Scan
   ``mesolite_spr_scan_chains.txt`` in the hand-off folder, traced from the
   hand-off netlist.
 - ``scan_en`` has a 400 ps budget and reaches every scan-enable and clock-gate
-  test pin through its own buffer tree. Shift at 10 ns has +7.50 ns of
-  setup slack.
+  test pin through its own buffer tree, up to 33 repeaters deep. Shift at
+  10 ns has +6.92 ns of setup slack.
 
 What rests on estimates
 -----------------------

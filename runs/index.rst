@@ -32,6 +32,7 @@ hold order (D)           294aa6e  global rt   -16.2    n/a        +10.5 FF   64 
 release 1.1 flow (E)     294aa6e  ECO routed  +4.3     0          +11.4 FF   36       0     n/a
 release 1.1 (E, slack)   294aa6e  sign-off    met      0          met        36       n/a   n/a
 provable CRC             crc form ECO routed  -4.5     -40.1      +10.2 FF   n/a      n/a   n/a
+release_signoff (1.1)    294aa6e  sign-off    +2.2     0          +11.4      36       0     12,468 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -41,7 +42,8 @@ Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``clock_structure.rst`` (the clock rows), ``closing_signoff.rst`` and
 ``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
 slack``), ``power_grid.rst``, ``spine_placement.rst`` (runs A to E and the
-tap runs) and ``equivalence.rst`` (the provable CRC). Figures of the sign-off rows are the
+tap runs), ``equivalence.rst`` (the provable CRC) and
+``release_signoff.rst``. Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

@@ -2,15 +2,15 @@ name,figure,value
 mesolite_spr,bench_latency_cycles,9
 mesolite_spr,bench_lookup_rate_pct,100
 mesolite_spr,bench_walk_cycles,3374
-mesolite_spr,cell_area_um2,12513.9
+mesolite_spr,cell_area_um2,12467.5
 mesolite_spr,core_area_um2,62944.7
 mesolite_spr,die_area_um2,64064.7
 mesolite_spr,excepted_endpoints,0
 mesolite_spr,exceptions,1
-mesolite_spr,hold_slack_ns,0.010983
+mesolite_spr,hold_slack_ns,0.011401
 mesolite_spr,period_ns,0.889
-mesolite_spr,power_mw,125.057
-mesolite_spr,setup_slack_ns,-0.017585
+mesolite_spr,power_mw,124.89
+mesolite_spr,setup_slack_ns,0.002198
 mesolite_spr,synth_cells,47099
-mesolite_spr,timed_endpoints,81234
-mesolite_spr,wire_length_um,1.55127e+06
+mesolite_spr,timed_endpoints,81201
+mesolite_spr,wire_length_um,1.5275e+06

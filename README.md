@@ -11,68 +11,84 @@ leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 
 ![Floorplan of the routed layout](doc/images/layout.png)
 
-The picture is the placement of the routed layout of commit 894a591, made
-by `make readme-picture`. The 20 macros (hatched) stand in two rows around
-the spine and the rest of the core logic (blue). Each bank's logic lies in
-the channel between its two macros (green), the member tables' logic in the
-middle column (yellow) and the front end on the west strip (magenta).
-Clock-tree buffers and gates are red.
+The picture is the placement of the routed layout of commit 7f141c4 (release
+1.1), made by `make readme-picture`. The 20 macros (hatched) stand in two
+rows around the spine and the rest of the core logic (blue). Each bank's
+logic lies in the channel between its two macros (green), the member tables'
+logic in the middle column (yellow) and the front end on the west strip
+(magenta). Clock-tree buffers and gates are red.
 
 ## Status
 
-The block is **not signed off**. The closing run of `make signoff` on a
-clean clone of commit 894a591 (55 minutes on eight threads) gave SIGNOFF
-FAIL with 26 checks passed. It missed setup in `func` at SS by 17.6 ps on 99
-of 32,709 endpoints (spine-to-far-bank paths), and the record check failed
-only on its own stale pending row, now removed. DRC, LVS, equivalence,
-gate-level simulation, constraints, clocks, power and IR passed. Of the own
-checks, the clock tree check misses its skew budget at SS and FF and its
-insertion budget at FF; scan shift, four-state, floorplan, outline, SLVT
-and the view check pass. `signoff/pending` lists every open item with its
-figure, and `runs/closing_signoff.rst` gives the report lines.
+The sign-off command gives **SIGNOFF PASS**. The run of `make signoff` on a
+clean clone of commit 7f141c4 (80 minutes on eight threads) passed 28 checks,
+with frozen, antenna, rebuilt, levels, faults and record not applicable.
+Every own check passes except the clock tree check, which misses the
+specification's span, insertion and macro-lead budgets, so the block is not
+yet signed off in full. The floorplan check passed on that build after
+commit e69ea7a, which changed only that check (`runs/release_signoff.rst`).
+`signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | -17.6 ps func (99 endpoints), +7.50 ns shift | sign-off, layout of 894a591 |
-| Hold | SS, TT and FF, both modes | +11.0 ps at FF | sign-off, layout of 894a591 |
-| Clock-pin slew | 60 ps at TT | 37.6 ps | sign-off clocks, layout of 894a591 |
-| Port register skew | 5% of the period | 42.4 ps | sign-off clocks, layout of 894a591 |
-| Clock tree (specification's budgets) | span 50/30 ps, insertion 450/270 ps at SS/FF | span 72.2/43.1 ps, insertion max 443.2/282.0 ps | own check, layout of 894a591 |
+| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | +2.2 ps func, +6.92 ns shift | sign-off, layout of 7f141c4 |
+| Hold | SS, TT and FF, both modes | +11.4 ps at FF | sign-off, layout of 7f141c4 |
+| Clock-pin slew | 60 ps at TT | 37.3 ps | sign-off clocks, layout of 7f141c4 |
+| Port register skew | 5% of the period | 43.3 ps | sign-off clocks, layout of 7f141c4 |
+| Clock tree (specification's budgets) | span 50/30 ps, insertion 450/270 ps, macro lead 40-60/24-36 ps at SS/FF | span 83.2/48.1 ps, insertion max 458.1/287.3 ps, lead 34.5/20.5 ps (not met) | own check, layout of 7f141c4 |
 | Latency | 9 cycles for every bank | 9 | bench workload, sign-off |
 | Lookup rate | one a cycle on random keys | 100% | bench workload, sign-off |
 | Cursor walk | 8,000 cycles at full rate | 3,374 (an eighth new, an eighth closes); 3,912 (half new, half closing) | bench workload and heavy_write, sign-off |
-| Outline | at most 1.5:1, 53% starting utilization, die at most 64,100 um2 | 309.312 x 207.120 um, 64,064.7 um2, 1.49:1, 53.0% | sign-off goals and own check, layout of 894a591 |
-| IR drop | 3% per rail | 0.83% VDD, 0.68% VSS at 125.1 mW, estimate | sign-off, layout of 894a591 |
-| SLVT | at most 35% of cells | 27.6% | own check, layout of 894a591 |
+| Outline | at most 1.5:1, 53% starting utilization, die at most 64,100 um2 | 309.312 x 207.120 um, 64,064.7 um2, 1.49:1, 53.0% | sign-off goals and own check, layout of 7f141c4 |
+| IR drop | 3% per rail | 0.81% VDD, 0.90% VSS at 124.9 mW, estimate | sign-off, layout of 7f141c4 |
+| SLVT | at most 35% of cells | 26.3% | own check, layout of 7f141c4 |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, layout of 894a591 |
-| Cells | about 48,000 | 47,099 synthesized (`PATHS` = 64), 77,804 placed and routed (taps and fill aside) | sign-off size, flow report |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off, layout of 7f141c4 |
+| Cells | about 48,000 | 47,099 synthesized (`PATHS` = 64), 77,463 placed and routed (taps and fill aside) | sign-off size, flow report |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
 
 Closed: the specification and interface (`doc/`), the review table
-(`doc/design_review.rst`), two Murphi models (`make model`), the reference
-model and the eleven-run bench with 100% line and branch coverage and the
-mutant bars met (30 of 30 drawn mutants caught; four control survivors, each
-listed with its reason in the specification), RTL freeze (commit 294aa6e),
-the flow to GDS with a scripted two-round ECO on the routed database, the
-clock structure of `runs/clock_structure.rst` (gate copies at their
-registers, a balanced tree, scan chains stitched in tree order), the
-hand-off views at SS, TT and FF with their own check (`make check-views`),
-and the own scan-shift, four-state, SLVT, outline and floorplan checks.
+(`doc/design_review.rst`, with the closure rows F1 to F6), two Murphi models
+(`make model`), the reference model and the eleven-run bench with 100% line
+and branch coverage and the mutant bars met (30 of 30 drawn mutants caught;
+four control survivors, each listed with its reason in the specification),
+RTL freeze (commit 294aa6e), the flow to GDS with a scripted two-round ECO
+on the routed database that extracts as sign-off does, setup and hold at
+every corner in both modes, the hand-off views at SS, TT and FF with their
+own check (`make check-views`), and the own scan-shift, four-state, SLVT,
+outline and floorplan checks.
 
-Open: setup at SS in `func` (-17.6 ps), which the routed ECO does not close
-on the balanced tree (`runs/eco.rst`); the clock tree's register span and
-FF insertion against the specification's budgets, set by one late subtree
-of the tree builder (`runs/clock_structure.rst`); global-route overflow of
-95 edges before detailed routing, which three placement changes did not
-clear without losing setup (`runs/global_route_overflow.rst`); and walks
-under traffic that reads one bank or one member-table macro every cycle
-with changing rows (design review, row S1).
+Open, each with its record:
 
-Release 1.0 (`doc/release.rst`) was built from commit 894a591 by that run;
-its notes give the views' checksums and what the chip top must still do.
+- The clock tree misses the specification's register span, insertion and
+  macro-lead budgets. Three tree changes did not move it more than the tree
+  builder's result moves from one placement to the next
+  (`runs/spine_placement.rst`, `runs/clock_structure.rst`).
+- Global routing leaves 36 edges over the adjusted capacity before detailed
+  routing, 26 of them at the member-table pocket walls. Detailed routing is
+  clean (`runs/power_grid.rst`, `runs/global_route_overflow.rst`).
+- The spine-centre logic has no placement region: a region for it needs 85
+  to 98% of the spine, and each region tried lost far more setup than the
+  spread costs (`runs/spine_placement.rst`).
+- Equivalence is proved in functional mode only: sign-off's equiv and rtl
+  checks and `make equiv` hold `scan_en` at 0, and the scan outputs are not
+  compared. The RTL has no scan chains, so shift mode has no counterpart to
+  prove against, and the chains are checked only by the scan shift
+  simulation.
+- In sign-off's rtl check, 27 of 46,557 compare points (the CRC bits of the
+  hash register) rest on 20,000 random cycles, not on a proof. A provable
+  form of the CRC was built, but its layout missed setup
+  (`runs/equivalence.rst`).
+- The scan enable reaches five flops through 33 repeaters that timing repair
+  left.
+- Walks under traffic that reads one bank or one member-table macro every
+  cycle with changing rows can stall (design review, row S1).
+
+Release 1.1 (`doc/release.rst`) was built from commit 7f141c4 by that run.
+Its notes give the views' checksums, the changes since 1.0 and what the chip
+top must still do.
 
 ## Use
 
@@ -98,7 +114,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. Synthesis, placement and
 routing, simulation and equivalence are run by the installed tools listed in
 `tools/README.rst`, which also holds every command line that names them.
-OpenROAD draws the pictures and KLayout merges the GDS.
+OpenROAD extracts the routed parasitics, as sign-off does, and draws the
+pictures, and KLayout merges the GDS.
 
 ## Layout of the repository
 
