@@ -107,7 +107,7 @@ and a BUFx8 net that fed the taps of banks 0 and 2. A tap buffer stands at
 its macros, whose clock pins in the south row lie near the die edge, so each
 tap hangs up to 120 um of wire on the net it taps. Three changes were tried
 on the tree stage, each run through the ECO and read with the own clock
-check on the ECO's extraction (laypnr's, before the correlation fix).
+check on the ECO's extraction (the router's, before the correlation fix).
 
 ======================================= =========== =========== ============== =========== ================
 Run (tree stage)                        Span SS     Span FF     Insertion max  Macro lead  Setup after ECO
