@@ -209,6 +209,7 @@ Reg  Name             Contents
 ==== ================ ========================================================
 0    STATE            [31] walk active, [30] walk-complete event waiting,
                       [29:23] walking path, [22:20] events in the FIFO,
+                      [12] walk stalled (release 1.2),
                       [11:0] buckets stamped so far in the current walk
 1    OVERFLOW_DROPS   [15:0] set-overflow events dropped for a full FIFO,
                       saturating at 65,535
@@ -227,12 +228,15 @@ Type      Name          Payload ``evt_data[11:0]``
 ========= ============= ======================================
 1         WALK_DONE     ``{5'b0, path[6:0]}``
 2         SET_OVERFLOW  ``{1'b0, set[10:0]}``
+3         WALK_STALLED  ``{5'b0, path[6:0]}`` (release 1.2)
 ========= ============= ======================================
 
 ``evt_data[15:12]`` holds the type. The event FIFO holds four events in
 order of their cause. A set-overflow event that finds the FIFO full is
 dropped and counted in OVERFLOW_DROPS. A walk-complete event waits for space
 and is never lost, and no migration is accepted while it waits.
+WALK_STALLED events follow the same rules as walk-complete events, and are
+described under "Walk stall" below.
 
 Migration
 ---------
@@ -255,6 +259,51 @@ With random flow keys at one lookup a cycle, a walk of a path that owns all
 2,048 buckets completes within 8,000 cycles of the MIGRATE answer, for any
 share of inserts and hitting closes among the requests up to all of them.
 Lookups keep the full rate during a walk.
+
+Walk stall
+~~~~~~~~~~
+
+Added in release 1.2. The cursor never delays a lookup, so traffic that
+reads one bank, or one member-table macro, in every cycle can keep the
+cursor from moving (for example lookups whose buckets are all even). The
+block then reports the stall, and the control plane can throttle the hot
+flows upstream.
+
+- The walk advances in a cycle in which a bucket of the walk is issued by
+  the cursor or stamped by a lookup. STATE[11:0] then rises by one or two
+  one cycle later, and at no other time.
+- The walk is stalled in the 4,096th consecutive cycle with the walk active
+  (STATE[31]) and no advance. The count restarts at zero with every
+  advance and with every accepted MIGRATE.
+- In that cycle (cycle s) one WALK_STALLED event of the walking path is
+  raised, and STATE[12] is set at the end of it. The event enters the event
+  FIFO in the first cycle after s that has space for it and is on
+  ``evt_valid`` the cycle after that. A STATUS_READ that passes the hash
+  stage in cycle s reads STATE[12] as 0, and one in a later cycle as 1.
+- A walk raises at most one WALK_STALLED. A walk that advances and then
+  stalls again raises none, and STATE[12] stays set.
+- STATE[12] is cleared only by the next accepted MIGRATE and by reset,
+  never by progress. A request that reads no table (STATUS_READ,
+  DESC_READ, an ERROR answer) leaves its bank and member-table macro to the
+  cursor, which may then move a stalled walk by a few buckets. Progress
+  during a stall is read from STATE[11:0].
+- A WALK_STALLED event waits for space and is never lost. The same walk's
+  WALK_DONE enters the FIFO after it, and waits for it when the walk ends
+  while the WALK_STALLED still waits. MIGRATE answers BUSY throughout, since
+  the walk is active or its WALK_DONE waits.
+- Like WALK_DONE, a WALK_STALLED that enters the FIFO in the same cycle as a
+  set-overflow event goes first, and the set overflow is dropped when that
+  fills the FIFO. A WALK_STALLED takes a FIFO entry like any other event,
+  so with ``evt_ready`` low a set-overflow event can be dropped where
+  release 1.1 would have queued it. Where no walk has stalled, every
+  result, event and answer, and its timing, is exactly as in release 1.1.
+- A walk stall cannot fall in the cycle in which a walk ends. A walk ends
+  once the row of its last issued or stamped bucket has left the cursor's
+  four pipeline stages, a few cycles after that advance, so the count is
+  then far below 4,096. No rule orders the two.
+- With random flow keys at one lookup a cycle, the longest run without an
+  advance is far below 4,096 cycles (the figure is measured in the
+  specification's verification section).
 
 Credits and throughput
 ----------------------
@@ -306,7 +355,8 @@ Reset
 cycles. The block samples it through two registers. While the internal reset
 is asserted every state register clears: all paths become disabled, the
 event FIFO, the write-back queue, the receiver and the cursor empty, and the
-counters clear. When reset ends the block writes zero into every row of all
+counters clear. The stall count, STATE[12] and a waiting WALK_STALLED event
+clear too. When reset ends the block writes zero into every row of all
 20 macros, which takes 256 cycles. Throughout reset and clearing
 ``req_credit``, ``rsp_valid`` and ``evt_valid`` are low and ``evt_ready`` is
 ignored. Requests in flight at a reset are dropped without a result. The
