@@ -42,7 +42,7 @@ CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/clocks_and_
 EXTRACTION = flow/parasitics.tcl flow/extract.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report picture cts route final handoff check-views check-views-bad route-report check-floorplan early ci clean-layout FORCE
+.PHONY: all synth floorplan place report picture cts route final handoff check-views check-views-bad view-checksums route-report check-floorplan early ci clean-layout FORCE
 all: place report picture
 
 synth: $(BUILD)/1_synth.v
@@ -207,10 +207,18 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing,$(corner))))
 
 VIEW_CHECK_ARGS = --rtl rtl/$(DESIGN).sv --interface doc/interface.rst --lef $(HANDOFF)/$(DESIGN).lef \
   --netlist $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds --cell-lef $(CELL_LEF) $(MACRO_LEF) --edge-layer west=M4 --edge-layer south=M5 \
-  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib --timing $(corner)=$(REPORT_DIR)/6_4_port_timing_$(corner).txt)
+  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib --timing $(corner)=$(REPORT_DIR)/6_4_port_timing_$(corner).txt) \
+  --checksums $(VIEW_CHECKSUMS) $(foreach file,$(HANDOFF_FILES),--view $(file))
+
+# The published checksums of the release's views. runs/views_1_1.sha256 was written by the
+# view-checksums target from the release build and is committed with it.
+VIEW_CHECKSUMS = runs/views_1_1.sha256
 
 check-views: $(HANDOFF_FILES) $(PORT_TIMING)
 	python3 scripts/check_views.py $(VIEW_CHECK_ARGS)
+
+view-checksums: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > $(abspath $(BUILD))/view_checksums.sha256
 
 # Each bad copy of a view or of a timing report must make the check fail.
 check-views-bad: $(HANDOFF_FILES) $(PORT_TIMING)

@@ -92,6 +92,15 @@ File                             Size (bytes) sha256
 ================================ ============ ==================================================================
 
 The three SPEF files are one extraction, since the kit has one set of rules.
+The extractor wrote the time of the run into their ``*DATE`` line, so no
+rebuild repeats the SPEF checksums above. From release 1.2 on the hand-off
+stage writes ``*DATE "not recorded"`` instead, and a rebuild of 1.1 gives
+SPEF files of 223,231,964 bytes with sha256
+63afd60ef17e66bdaf9dec395a2dbf15b2adbeb7e343f3242790ee514518da07. The layout
+and every other view are unchanged: a rebuild from the same flow files in
+a new build folder gave the nine other checksums above. ``runs/views_1_1.sha256``
+holds the twelve checksums that a rebuild repeats, and ``make check-views``
+fails on a view that differs from it anywhere.
 What the views rest on is in the integration notes. The macros' timing is
 typical-only and the power and IR figures use the macros' Liberty at the
 workload, so figures that depend on them are estimates.

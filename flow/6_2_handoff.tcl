@@ -21,8 +21,11 @@ write_verilog -remove_cells $physical_only $handoff/$block_name.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
+# The extractor writes the time of the run into *DATE, so no rebuild would repeat the view's
+# checksum. The view carries a fixed line instead.
 set first [lindex $::env(VIEW_CORNERS) 0]
 extract_spef $handoff/${block_name}_$first.spef
+exec sed -i -e {1,20s/^\*DATE .*/*DATE "not recorded"/} $handoff/${block_name}_$first.spef
 foreach corner [lrange $::env(VIEW_CORNERS) 1 end] {
   file copy -force $handoff/${block_name}_$first.spef $handoff/${block_name}_$corner.spef
 }

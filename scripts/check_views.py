@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import os
 import re
 import sys
 
@@ -664,6 +666,35 @@ def check_netlist(path, top, classes, misses):
     return ports, sum(counts.values()), sum(counts[master] for master in blocks), blocks
 
 
+def read_checksums(path):
+    sums = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.fullmatch(r"([0-9a-f]{64})  (\S+)\n?", line)
+            if not match:
+                raise ViewError(f"{path} line {number} is not a sha256 line: {line.rstrip()!r}")
+            sums[match.group(2)] = match.group(1)
+    if not sums:
+        raise ViewError(f"{path} lists no view")
+    return sums
+
+
+def check_checksums(sums, views, misses):
+    named = {os.path.basename(view): view for view in views}
+    for name in sorted(set(sums) - set(named)):
+        misses.add("checksums", f"published view {name} was not given to the check")
+    for name, view in sorted(named.items()):
+        if name not in sums:
+            misses.add("checksums", f"view {name} has no published checksum")
+            continue
+        digest = hashlib.sha256()
+        with open(view, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        if digest.hexdigest() != sums[name]:
+            misses.add("checksums", f"{name} differs from the published view (sha256 {digest.hexdigest()})")
+
+
 def check_gds(path, top, size, blocks, misses):
     try:
         import klayout.db
@@ -704,6 +735,8 @@ def main():
     parser.add_argument("--supply-layer", default="M7")
     parser.add_argument("--obstruction-layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--checksums", help="published sha256 of the views, as sha256sum writes them")
+    parser.add_argument("--view", action="append", default=[], help="a hand-off file held to --checksums")
     args = parser.parse_args()
 
     def pairs(values, option):
@@ -741,6 +774,10 @@ def main():
         check_gds(args.gds, args.top, size, blocks, misses)
         for corner, (library, ports, _) in sorted(views.items()):
             compare_ports(rtl_ports, ports, f"{corner} view", misses)
+        if args.checksums:
+            check_checksums(read_checksums(args.checksums), args.view, misses)
+        elif args.view:
+            raise ViewError("--view given without --checksums")
     except ViewError as error:
         print(f"views: FAIL, cannot read: {error}")
         return 2
@@ -809,6 +846,8 @@ def main():
               f"is {worst[corner]:.2f} ps")
         print(f"FIGURE view_{corner}_gap_ps {worst[corner]:.2f}")
     print(f"FIGURE netlist_instances {instances}")
+    if args.checksums:
+        print(f"note: {len(args.view)} views compared with {args.checksums}")
     misses.print()
     if misses.count():
         print(f"views: FAIL, {misses.count()} misses")

@@ -65,6 +65,14 @@ def no_obstructions(text):
     return text
 
 
+def changed_capacitance(text):
+    # One digit of a net's parasitics, well past the header lines
+    match = re.compile(r"\*D_NET \S+ (\d)").search(text, len(text) // 2)
+    need(match, "no *D_NET in the second half of the SPEF")
+    digit = str((int(match.group(1)) + 1) % 10)
+    return text[:match.start(1)] + digit + text[match.end(1):]
+
+
 def cut_report(text):
     lines = text.splitlines()
     need(lines and lines[-1] == "end", "the timing report has no end line")
@@ -94,11 +102,19 @@ def main():
         ("timing_report_cut", slow_timing, "slow", cut_report, 2, "cut short"),
         ("timing_report_missing", slow_timing, "slow", None, 2, "No such file"),
     ]
+    spef = [index for index, value in enumerate(check_args) if value.endswith("_slow.spef")]
+    if "--checksums" in check_args:
+        need(len(spef) == 1, "no single slow SPEF among the views")
+        cases.append(("spef_changed", spef[0], None, changed_capacitance, 1, "slow.spef differs"))
 
     passed = 0
     for name, index, key, change, status, expected in cases:
         source = check_args[index].split("=", 1)[-1]
         bad = os.path.join(args.out, name + os.path.splitext(source)[1])
+        if name.startswith("spef"):
+            # The checksum list names views by file name.
+            os.makedirs(os.path.join(args.out, name), exist_ok=True)
+            bad = os.path.join(args.out, name, os.path.basename(source))
         if os.path.exists(bad):
             os.remove(bad)
         if change:
