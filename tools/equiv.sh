@@ -60,6 +60,8 @@ open(target, "w").write(text)
 EOF
 
 # JOB
+# Behind the clock tree a gate's registers hang on copies of the gate, which the job must allow.
+# EQUIV_CLONED_GATES=allow does that, and the pass line then names it.
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -78,6 +80,13 @@ budget_wall_s: $budget
 report_json: report.json
 log_file: eqcheck.log
 EOF
+if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+  echo "cloned_gates: $EQUIV_CLONED_GATES" >> job.yaml
+fi
+if [ -n "${EQUIV_RESET:-}" ]; then
+  echo "reset: {$EQUIV_RESET}" >> job.yaml
+  echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}" >> job.yaml
+fi
 
 # PROOF
 # Only exit 0 is a proof. A real difference can also end as 2 (no answer).

@@ -1,6 +1,7 @@
 CHECKS_DIR ?= build/checks
 SCAN_NETLIST ?= build/mesolite_spr/6_final.v
 XCHECK_NETLIST ?= $(SCAN_NETLIST)
+XCHECK_SOURCE ?= .
 
 .PHONY: scan-shift xcheck xcheck-netlist
 
@@ -9,7 +10,23 @@ scan-shift:
 	bash tools/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
 
 xcheck:
-	bash tools/xcheck.sh "" $(CHECKS_DIR)/xcheck_rtl
+	bash tools/xcheck.sh "" $(CHECKS_DIR)/xcheck_rtl $(XCHECK_SOURCE)
 
 xcheck-netlist:
-	bash tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck_netlist
+	bash tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck_netlist $(XCHECK_SOURCE)
+
+# WALK GAP
+# The longest run without a walk advance in the two workload runs of the ECO's RTL, from a
+# monitor bound into the top level. The check must also fail on hot_bank, whose walks stall
+# while its bench passes.
+WALK_GAP_SOURCE ?= .
+
+.PHONY: walk-gap walk-gap-bad
+walk-gap:
+	bash tools/walk_gap.sh workload 1 $(CHECKS_DIR)/walk_gap_workload $(WALK_GAP_SOURCE)
+	bash tools/walk_gap.sh heavy_write 2 $(CHECKS_DIR)/walk_gap_heavy_write $(WALK_GAP_SOURCE)
+
+walk-gap-bad:
+	@status=0; bash tools/walk_gap.sh hot_bank 12 $(CHECKS_DIR)/walk_gap_hot_bank $(WALK_GAP_SOURCE) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "walk-gap-bad: the check failed on hot_bank, as it must"; \
+	  else echo "walk-gap-bad: FAIL, exit $$status on hot_bank where 1 was expected"; exit 1; fi
