@@ -226,8 +226,9 @@ check-views-bad: $(HANDOFF_FILES) $(PORT_TIMING)
 
 # FLOORPLAN CHECK
 CHECK_DEF ?= $(BUILD)/3_4_detail_place.def
+CHECK_NETLIST ?= $(BUILD)/1_synth.v
 check-floorplan: $(BUILD)/3_4_detail_place.odb
-	LAYOUT_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(BUILD)/1_synth.v $(CHECKER) scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(CHECK_NETLIST) $(CHECKER) scripts/check_floorplan.tcl
 
 # EARLY SIGN-OFF
 early: $(BUILD)/3_4_detail_place.odb
@@ -317,3 +318,8 @@ readme-picture: $(BUILD)/floorplan.png
 	convert $< -resize 640x -colors 64 doc/images/layout.png
 
 .PHONY: signoff own-checks readme-picture
+
+# RELEASE 1.2
+# The walk-stall ECO: patched sources, synthesis and netlist patch, then its layout stages.
+include eco/walk_stall.mk
+include eco/walk_stall_layout.mk

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed
-(rows S1 to S6). Each row gives the failing case, its severity, the fix now
+(rows S1 to S6), and the walk-stall ECO of release 1.2 had its own (rows E1
+to E8). Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -261,3 +262,95 @@ release 1.0 against its sign-off report.
        former CRC. The 27 points and shift mode stay listed weaknesses.
      - ``runs/equivalence.rst`` and the sign-off rtl check of the closing
        run
+
+Walk-stall ECO
+--------------
+
+The plan of the walk-stall ECO of release 1.2 was reviewed once before work
+began, by reading the plan, the interface, the specification and the RTL
+that it touches. The ECO carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A stalled walk polled by STATUS_READ every 1,000 cycles. A status
+       read touches no table, so the cursor takes that cycle's slots and
+       moves 3 to 5 buckets, and a bit that cleared on progress would read 0
+       at every poll.
+     - medium
+     - STATE[12] is set with the event and cleared only by the next
+       accepted MIGRATE or reset. Progress is read from STATE[11:0].
+     - Bench ``hot_bank`` (five polls during a lasting stall, the bit stays
+       set and no second event comes)
+   * - E2
+     - A test with both hot phases in one walk expects two events, but the
+       rule gives one a walk, and with the hot keys on the walking path a
+       lookup stamp moves the event's cycle by a random amount.
+     - medium
+     - One walk for each phase, each with its own MIGRATE. The hot keys come
+       from a path that is not migrating and start before the MIGRATE on
+       the first group's bank or macro. The event comes 4,090 cycles after
+       the MIGRATE answer, measured on the RTL and stated in the
+       specification.
+     - Bench ``hot_bank`` (both walks at exactly 4,090 cycles)
+   * - E3
+     - The longest healthy gap between advances cannot be measured at the
+       ports, because status reads replace the workload and free cursor
+       slots.
+     - medium
+     - A monitor bound into the RTL measures it. Netlist runs only check
+       that no WALK_STALLED is raised.
+     - ``make walk-gap`` on the ``workload`` and ``heavy_write`` runs; every
+       bench run on RTL and netlists fails on an unexpected WALK_STALLED
+   * - E4
+     - The release flow's ECO stage, run again on the patched database,
+       would start on release 1.1's worst spine endpoints, which the patch
+       never touches, and move cells and reroute nets in the spine.
+     - high
+     - Repair in the ECO acts on the patch's cells and nets alone. Every
+       other cell and net is dont_touch first, and release 1.1's twenty
+       worst endpoints are reported before and after.
+     - Frozen check (placement, clock_tree) and the ``cells_added`` and
+       ``cells_moved`` goals of the ECO's sign-off configuration; the ECO's
+       run record
+   * - E5
+     - A compare of registers alone copies the new data cone of an event
+       FIFO entry but leaves its clock gate on the old enable, so a
+       WALK_STALLED sets the entry's valid bit while its word keeps an old
+       value.
+     - medium
+     - The compare also covers clock-gate enable and test-enable pins and
+       outputs. A changed enable drives the existing enable net, so every
+       gate copy follows it. The patched netlist is checked for equivalence
+       before placement.
+     - ``make eco-equiv`` and its negative target; sign-off equiv and rtl
+       on the ECO's layout
+   * - E6
+     - A WALK_STALLED waiting in the full FIFO with ``evt_ready`` low makes
+       a set-overflow event drop where release 1.1 would have queued it.
+     - low
+     - Where no walk has stalled the block behaves as release 1.1. The event
+       takes a FIFO entry like any other, and the interface says so.
+     - Bench ``events`` (an overflow in the cycle the WALK_STALLED enters is
+       dropped and counted, one a cycle earlier is queued)
+   * - E7
+     - A stall cannot fall in the cycle of a walk end, so logic that orders
+       the two would never act and would fail the coverage and mutant bars.
+     - low
+     - The specification states why the case cannot occur. No logic
+       orders it.
+     - Coverage and mutants of the sign-off configuration of the ECO
+   * - E8
+     - A frozen check without the clock tree never checks that only the new
+       flops joined the tree, and 800 cells is not 1% of 77,463.
+     - low
+     - The frozen check keeps the clock tree with the new flops under
+       ``except``, and the cell goal is 775.
+     - Frozen check and goals of the sign-off configuration of the ECO

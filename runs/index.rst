@@ -42,8 +42,9 @@ Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``clock_structure.rst`` (the clock rows), ``closing_signoff.rst`` and
 ``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
 slack``), ``power_grid.rst``, ``spine_placement.rst`` (runs A to E and the
-tap runs), ``equivalence.rst`` (the provable CRC) and
-``release_signoff.rst``. Figures of the sign-off rows are the
+tap runs), ``equivalence.rst`` (the provable CRC),
+``release_signoff.rst`` and ``walk_stall_netlist_patch.rst`` (the release
+1.2 netlist patch, no timing row yet). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.
