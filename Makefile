@@ -257,6 +257,8 @@ equiv: $(BUILD)/3_4_detail_place.v $(BUILD)/1_synth.v
 SIGNOFF_CI = $(dir $(BUILD))signoff_ci
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_walk_stall.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)_walk_stall
 	$(MAKE) place report
 	$(MAKE) flow-checks
 	$(MAKE) check-floorplan
@@ -277,10 +279,12 @@ print-%:
 # Every own check runs even when an earlier one misses, and the target fails at the end if any did.
 OWN_LOG = $(REPORT_DIR)/own_checks.txt
 SIGNOFF_JOBS ?= 8
-signoff: final handoff
+signoff: final handoff eco
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_walk_stall.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # Clock budgets at SS and FF from the specification's clocking section: skew, insertion and the

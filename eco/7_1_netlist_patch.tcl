@@ -6,7 +6,7 @@ source eco/settings.tcl
 # to 10 ps, so it joins only a leaf whose registers keep setup margin from their outputs and hold
 # margin into their data pins, timed with the release's own extraction.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD)/7_0_start.spef
+  read_spef -corner $corner $::env(START_SPEF)
 }
 set leaf_ok [dict create]
 foreach register [all_registers -cells] {
@@ -445,8 +445,11 @@ foreach flop [dict get $patch flops] {
 
 # SCAN CHAINS
 # A link is a scan flop whose scan input comes, through buffers only, from another scan flop. Each
-# new flop goes into the nearest link, takes over the scan input of the later flop and feeds it.
+# new flop goes into the nearest link of a chain that is still short of the balanced length, takes
+# over the scan input of the later flop and feeds it, so the chains stay of equal length.
 set links {}
+set next_flop [dict create]
+set heads {}
 foreach entry $registers {
   set later [lindex $entry 0]
   set net [[$later findITerm SI] getNet]
@@ -455,30 +458,55 @@ foreach entry $registers {
     set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
   }
   if {$driver ne "NULL" && [regexp -- $scan_flop_pattern [[[$driver getInst] getMaster] getName]]} {
-    lappend links [list [$driver getInst] $later]
+    dict set next_flop [[$driver getInst] getName] $later
+  } else {
+    lappend heads $later
   }
 }
+
+set chain_of [dict create]
+set chain_length [dict create]
+set chain 0
+foreach head $heads {
+  set length 0
+  set flop $head
+  while 1 {
+    dict set chain_of [$flop getName] $chain
+    incr length
+    if {![dict exists $next_flop [$flop getName]]} break
+    set later [dict get $next_flop [$flop getName]]
+    lappend links [list $flop $later $chain]
+    set flop $later
+  }
+  dict set chain_length $chain $length
+  incr chain
+}
+set flop_count [expr {[tcl::mathop::+ {*}[dict values $chain_length]] + [llength $new_flops]}]
+set balanced [expr {($flop_count + $chain - 1) / $chain}]
+puts "scan chains: [dict values $chain_length], balanced length $balanced"
 
 set stitched {}
 foreach inst $new_flops {
   set best ""
   for {set index 0} {$index < [llength $links]} {incr index} {
-    lassign [lindex $links $index] earlier later
+    lassign [lindex $links $index] earlier later chain
+    if {[dict get $chain_length $chain] >= $balanced} continue
     set d [expr {[distance $inst $earlier] + [distance $inst $later]}]
     if {$best eq "" || $d < $best_distance} {
       set best $index
       set best_distance $d
     }
   }
-  lassign [lindex $links $best] earlier later
+  lassign [lindex $links $best] earlier later chain
   set scan_input [$later findITerm SI]
   set chain_net [$scan_input getNet]
   $scan_input disconnect
   [$inst findITerm SI] connect $chain_net
   $scan_input connect [[$inst findITerm QN] getNet]
   [$inst findITerm SE] connect [[$later findITerm SE] getNet]
-  set links [lreplace $links $best $best [list $earlier $inst] [list $inst $later]]
-  lappend stitched "[$inst getName] between [$earlier getName] and [$later getName]"
+  set links [lreplace $links $best $best [list $earlier $inst $chain] [list $inst $later $chain]]
+  dict incr chain_length $chain
+  lappend stitched "[$inst getName] between [$earlier getName] and [$later getName], chain now [dict get $chain_length $chain] long"
 }
 global_connect
 

@@ -63,7 +63,7 @@ $(ECO_BUILD)/netlist_patch.tcl: $(call eco_stamp,scripts/netlist_patch.py script
 # NETLIST PATCH
 # The patch goes onto the routed release database and writes its own database and netlist.
 eco_patch_stage = MODE=func $(BEHIND_TREE) STAGE=7_1_netlist_patch PREVIOUS=$(BUILD)/6_1_finish.odb \
-  BUILD=$(1) LOG_DIR=$(1)/logs REPORT_DIR=$(1)/reports NETLIST_PATCH=$(2) \
+  BUILD=$(1) LOG_DIR=$(1)/logs REPORT_DIR=$(1)/reports NETLIST_PATCH=$(2) START_SPEF=$(ECO_BUILD)/7_0_start.spef \
   $(LAYOUT) -log $(1)/logs/7_1_netlist_patch.log eco/7_1_netlist_patch.tcl > /dev/null 2>&1 \
   || (tail -20 $(1)/logs/7_1_netlist_patch.log; exit 1)
 
