@@ -625,3 +625,122 @@ Starting utilization                 53.0%
 
 The die adds a margin of 1.08 um on each side of the core. The front-end
 strip is 39.95 um wide and the spine 36.96 um high.
+
+Walk-stall ECO (release 1.2)
+----------------------------
+
+Release 1.1 listed one high-severity weakness that the control plane could
+not see: traffic that reads one bank, or one member-table macro, in every
+cycle with changing rows stops the cursor, since the cursor never delays a
+lookup (design review row S1). Release 1.2 does not give the cursor a slot.
+It reports the stall as a WALK_STALLED event and STATE[12], so that the
+control plane can throttle the hot flows upstream. The interface document
+gives the rules under "Walk stall".
+
+Logic
+~~~~~
+
+- The cursor's progress counter already counts a bucket one cycle after its
+  issue or lookup stamp. That one-cycle strobe is the advance.
+- The walk state holds a 12-bit stall count, cleared by every advance and
+  whenever no walk is active, and counting every other cycle. The walk is
+  stalled in a cycle without an advance in which the count is 4,095 and
+  STATE[12] is clear. That sets STATE[12] and a waiting flag, and the flag
+  pushes the event once the FIFO has space.
+- STATE[12] is also the once-per-walk guard. It is cleared by an accepted
+  MIGRATE, which is the start of the next walk.
+- WALK_DONE's push also waits for the waiting flag to clear. A WALK_STALLED
+  can wait only while the FIFO is full, so this acts only where the walk
+  ends with ``evt_ready`` held low.
+- The event FIFO writes both walk events through one path, with the type
+  chosen by the stall push. Only WALK_DONE entries mark the FIFO as holding
+  a walk-complete event for the MIGRATE check.
+- No logic orders a stall against a walk end. The walk ends once the row of
+  its last issued or stamped bucket has left the cursor lane, so the stall
+  count is then a few cycles, never 4,095.
+
+The change adds 14 flops (the count, STATE[12] and the waiting flag), all in
+the walk state. No port changes.
+
+Verification
+~~~~~~~~~~~~
+
+The bench run ``hot_bank`` starts two walks, each with its own MIGRATE. Hot
+lookups of a path that is not migrating start before the MIGRATE and go at
+full rate to the bank of the walking range's first group (walk 1, changing
+rows) or to even buckets only (walk 2, member-table macro 0), so the cursor
+cannot read the first group's old-table word. In both walks WALK_STALLED is
+on ``evt_valid`` exactly 4,090 cycles after the MIGRATE answer on
+``rsp_valid``. We measured the count on the RTL and then traced it: the
+MIGRATE is hashed 8 cycles before its answer, the walk is active from the
+next cycle, so the 4,096th cycle without an advance is 4,088 cycles after
+the answer, and the event enters the FIFO one cycle later and is on
+``evt_valid`` the cycle after that.
+
+After the first event the hot traffic runs on for more than 8,192 cycles
+without a poll, so the count passes the threshold a second time, and then
+STATE is read every 1,000 cycles. Each read lets the cursor move a few
+buckets, STATE[12] stays set and no second event comes. When the traffic
+turns random both walks end, WALK_DONE follows WALK_STALLED, and STATE[12]
+clears at the next accepted MIGRATE. The ``events`` run holds ``evt_ready``
+low with three set overflows queued and times a fourth overflow against the
+stall, and the ``reset`` run resets the block while the count runs and
+while a WALK_STALLED waits.
+
+The longest run of cycles without an advance is measured on the RTL only,
+by a monitor bound to the top level that watches the walk-active bit and the
+progress counter (``make walk-gap``). The ports cannot show it: a
+STATUS_READ every cycle would replace the lookups, and every read leaves a
+slot to the cursor. The netlist runs check only that no WALK_STALLED is
+raised outside ``hot_bank``.
+In release 1.2's build the longest run without an advance was 12 cycles in
+``workload`` and 13 in ``heavy_write``, far below 4,096.
+
+Building the ECO
+~~~~~~~~~~~~~~~~
+
+The frozen design's RTL, bench and scripts stay at release 1.1, so ``make``
+still rebuilds the release 1.1 database. The ECO is built on that database
+by its own stages (``make eco``):
+
+- ``eco/walk_stall.patch`` holds every RTL, bench, model and design-file
+  change. Make copies the tree to ``build/walk_stall/src``, applies the patch
+  there, and writes a design file whose sources are the copy's.
+- The patched RTL is synthesized with the release's script and settings
+  (47,365 cells against 47,119). That netlist is the ECO's ``files.synth``.
+- The two synthesized netlists are compared at every register, clock-gate
+  enable and test-enable pin and output port. Register names match, gate and
+  net names do not, so a point whose cone is built differently is decided by
+  simulation and a SAT proof of the two cones. A register group behind a
+  clock gate loads only when the gate allows it, so a changed enable is a
+  compare point of its own.
+- The cones of the changed points are copied into the routed database
+  (stage 7_1). Cone inputs are taken from nets of the layout that carry the
+  same function, matched against the layout's own netlist, because repair
+  had remapped gates without renaming them. A changed enable drives the
+  existing enable net, so every gate copy of the clock tree follows it. The
+  release's gates that then drive nothing are removed.
+- New flops are scan flops at the place of their logic, stitched into the
+  nearest chain link and clocked from the nearest leaf with the right gate.
+  A leaf takes one new flop at most, and only if its registers keep 25 ps
+  of setup after them and 20 ps of hold into them with the release's
+  extraction, because a new sink lengthens the leaf's wire. Twelve flops on
+  one leaf had raised its slew from 34 to 53 ps and delayed the release's
+  worst paths from it by 13 ps.
+- Before placement, the sign-off command's equivalence check compares the
+  patched netlist with the patched RTL (``make eco-equiv``), and must fail
+  when one clock-gate enable is left out of the patch (``make
+  eco-equiv-bad``).
+- Stage 7_2 legalizes the new cells with every start cell locked. Stage 7_3
+  sets every start cell and every net outside the patch dont_touch and
+  repairs the patch's own paths at both corners. The release flow's ECO
+  stage is not run again: with its 5 ps setup margin it would start on
+  release 1.1's worst spine endpoints, which the patch never touches.
+  Stage 7_4 routes the changed nets incrementally and stage 7_5 fills,
+  extracts and writes the final views.
+
+The ECO has its own sign-off configuration with the same locked limits. Its
+``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
+clock tree of the release 1.1 database, except the cells that the patch
+removes and the flops that it adds to the tree. Its goals are at most 775
+cells added (1% of release 1.1's 77,463) and no start cell moved.

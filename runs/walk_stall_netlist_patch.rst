@@ -56,9 +56,22 @@ without renaming them, and a first patch that trusted the release's gate
 names connected the event FIFO to ``rst_i`` inverted. Nets are therefore
 matched against the layout's own netlist (``6_final.v``), by structure or by
 simulation with a proof. The new registers are ``SDFHx1`` scan flops under
-their RTL names, clocked from the nearest ungated register's leaf net and
-stitched into the nearest chain link. A changed clock-gate enable re-drives
-the existing enable net, so the clock stage's gate copies follow it.
+their RTL names. A changed clock-gate enable re-drives the existing enable
+net, so the clock stage's gate copies follow it.
+
+Each new flop takes the clock leaf of the nearest register with the same
+gate. The first layout let all twelve counter flops take the leaf of one
+cursor-lane register: its wire grew from 3.4 to 10 um, its slew from 34 to
+53 ps, and the release's worst path from that leaf lost 13 ps (the flow
+read -4.2 ps of setup after routing). A leaf now takes one new
+flop at most, and only if its registers keep 25 ps of setup after them and
+20 ps of hold into them, timed with the release's own extraction (1,294 of
+1,349 leaves qualify).
+
+Each new flop goes into the nearest link of a chain that is short of the
+balanced length. The first build put 13 flops into one chain (1,844 flops
+against 1,831), which the floorplan check's equal-length rule failed. All
+eight chains now end at 1,833 flops.
 
 ========================================= ========
 Figure                                    Count
@@ -76,35 +89,27 @@ the patched database (fill removed, old cells locked) moved the new cells by
 1.2 um on average and 10.3 um at most. Repair and hold buffers come on top
 of the 274 cells.
 
+
 Checks
 ------
 
 The patched netlist, compared with the release 1.2 synthesized netlist by
 the same script, differs only at ``scan_out[7:0]``, which the chains drive.
-The chain trace of the hand-off finds 14,664 flops on the eight chains of
-the patched netlist (14,650 before). Chain 1 took 13 of the new flops and
-chain 0 one, so chain 1 is now 1,844 stages long against 1,831 to 1,832,
-and both chains changed their inversion.
 
 The flow's equivalence job, with cloned clock gates allowed, ended without
 an answer (exit 2) on the routed release 1.1 netlist against its own RTL:
 4,970 registers found no partner, and the unpaired registers of the RTL were
-all behind clock gates. The ECO job therefore also names the reset
-(``rst_n`` low for four cycles). The same setting was not run to the end on
-the release netlist.
-
-Neither run gave an answer, so the patch is not yet proved against the
-patched RTL by the equivalence job, and the negative target fails as well,
-because it accepts only exit 1:
+all behind clock gates. With the reset named as well it ended the same way
+on the patch:
 
 ============================================= ======= ====================================
 Netlist (``scan_en`` at 0, 1,800 s budget)    Exit    Result
 ============================================= ======= ====================================
-Patched (``make eco-equiv``)                  2       no register relation after 1,296 s
+Patched (``make eco-equiv-flow``)             2       no register relation after 1,296 s
                                                       of search, 4,584 registers without
                                                       a partner, 21.7 min
 Patch without the first FIFO entry's gate     2       the same after 1,284 s, 22.5 min
-enable (``make eco-equiv-bad``)
+enable
 ============================================= ======= ====================================
 
 The checker proposed ``unset_registers: chosen_after_reset``. A scratch run
@@ -112,8 +117,14 @@ of the patched netlist with that line and a 1,200 s budget also ended with
 exit 2 (5,310 registers without a partner), so it was not kept. A job that
 pairs the registers of a netlist with clock-gate copies is still open.
 
-Run times on four threads: synthesis 34 s, compare 30 s, patch stage 6 s,
-each equivalence run 22 minutes.
+The patched netlist is therefore checked before placement by the sign-off
+command's equivalence check, run on the patch stage's DEF with the ECO's
+sign-off configuration (``make eco-equiv``): PASS, 6 of 6 items, in 55 s,
+with ``scan_en`` held at 0 and the scan outputs not compared. The same check
+on the patch without the first event FIFO entry's enable
+(``make eco-equiv-bad``) fails, as it must.
 
-Not done: legalization, timing repair, routing and the bench part of the
-patch. The scan shift of the new chain links was not simulated.
+Run times on four threads: synthesis 34 s, compare 30 s, patch stage about
+40 s with the leaf timing, each run of the flow's equivalence job 22
+minutes. Layout, repair, routing and sign-off of the ECO are in
+``walk_stall_eco.rst``.
