@@ -8,8 +8,10 @@ give what the top needs to place, connect, time and verify it.
 Views
 -----
 
-``make handoff`` writes the views into ``build/mesolite_spr/handoff/``
-from the finished layout.
+Release 1.2 is the walk-stall ECO on release 1.1's routed layout. ``make
+eco`` writes its views into ``build/walk_stall/handoff/``, and ``make
+handoff`` those of release 1.1 into ``build/mesolite_spr/handoff/``. The
+figures below are those of release 1.2 unless they name release 1.1.
 
 ================================= ==============================================
 File                              Contents
@@ -102,14 +104,15 @@ Clock
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
 - Insertion delay from the ``clk`` pin to the registers, as a mean arrival
-  in the sign-off run of release 1.1 (layout of commit 7f141c4): 385.8 ps at
-  SS, 295.7 ps at TT and 246.6 ps at FF. The top balances its own tree to these
+  in the sign-off run of release 1.2: 386.9 ps at SS, 296.5 ps at TT and
+  247.3 ps at FF (release 1.1: 385.8, 295.7 and 246.6 ps). The top balances its own tree to these
   figures. The timing views carry the same latency in their arcs.
-- The registers on port paths lie within 43.3 ps of their mean arrival,
+- The registers on port paths lie within 43.0 ps of their mean arrival
+  (43.3 ps in release 1.1),
   which is what the port budgets count from.
-- Inside the block the register arrivals span 83.2 ps at SS and 48.1 ps at
+- Inside the block the register arrivals span 83.3 ps at SS and 48.1 ps at
   FF (own clock check, against budgets of 50 and 30 ps that are not met),
-  and the macros' clock pins are tapped 34.5 ps at SS and 20.5 ps at FF on
+  and the macros' clock pins are tapped 34.9 ps at SS and 20.7 ps at FF on
   average before their channel registers, against 40 to 60 and 24 to 36 ps
   (see the specification's clock budgets). Setup and hold pass at sign-off
   at every corner with these arrivals.
@@ -133,9 +136,9 @@ Power
 
 - Supplies ``VDD`` (0.7 V nominal) and ``VSS``, on the M7 straps above.
 - The block's power at its workload, and its static IR drop with the grid fed
-  at its M7 straps, from the sign-off run of release 1.1: 124.9 mW at TT, of
-  which 100.2 mW the macros, and a worst static drop of 0.81% on VDD (5.7 mV)
-  and 0.90% on VSS (6.3 mV).
+  at its M7 straps, from the sign-off run of release 1.2: 125.0 mW at TT, of
+  which 100.2 mW the macros, and a worst static drop of 0.815% on VDD
+  (5.7 mV) and 0.90% on VSS (6.3 mV).
 - The specification's limit of 3% per rail is shared between the levels,
   since their drops add. The block's own drop leaves about 2.1% of the 3% to
   the top's grid and bumps.
@@ -157,11 +160,13 @@ reset its credit count to zero together with the block.
 Scan
 ----
 
-- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: six of 1,831 flops
-  and two (3 and 7) of 1,832. The kit's scan flop has only an inverted output,
-  so a chain of an odd number of flops inverts.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 1,833
+  flops in release 1.2 (1,831 and 1,832 in release 1.1, before the ECO's 14
+  new flops). The kit's scan flop has only an inverted output, so a chain of
+  an odd number of flops inverts.
 - The chains are stitched in the clock tree's depth-first order after the
-  tree is built, so that neighbours share a clock leaf. Each ends on a
+  tree is built, so that neighbours share a clock leaf. The ECO's flops went
+  into the nearest link of a chain that was short of the balanced length. Each ends on a
   register that reset clears, so ``scan_out`` is known after reset in
   functional mode.
 - The order as built, from ``scan_in`` to ``scan_out``, is in
@@ -183,9 +188,13 @@ What rests on estimates
 Known limits
 ------------
 
-- The block is not signed off. The README and ``signoff/pending`` list what
-  is open.
+- The block has SIGNOFF PASS for releases 1.1 and 1.2 but is not signed
+  off in full, since the own clock tree check misses its budgets. The README
+  and ``signoff/pending`` list what is open.
 - Traffic that reads one bank or one member-table macro in every cycle with
   changing rows can hold a migration walk for as long as it lasts. Random
-  keys do not do this.
+  keys do not do this. From release 1.2 the block reports such a walk with
+  one WALK_STALLED event (type 3) after 4,096 cycles without progress and
+  sets STATE[12], so the control plane can throttle the hot flows. The top's
+  event consumer must accept the new type (interface notes, Walk stall).
 - Overlapping bucket ranges of enabled paths are not checked by the block.

@@ -102,18 +102,18 @@ and ``old`` is table ``!sel``. The affinity table set ``b`` holds eight
 32-bit entries. A way matches when it is valid and its signature equals the
 flow's.
 
-======================================= =========== ====== ======== ===================
-Case                                    Member      Pinned Source   Table change
-======================================= =========== ====== ======== ===================
-Hit, entry pinned                       entry       1      entry    none
-Hit, unpinned, entry epoch = path epoch new[b]      1      new      none
-Hit, unpinned, other epoch              old[b]      1      old      none
-Miss, new flag, free way                new[b]      0      new      insert (INSERTED)
-Miss, new flag, set full                new[b]      0      new      none (SET_FULL)
-Miss, no new flag, path migrating       old[b]      0      old      none (MISS)
-Miss, no new flag, path stable          new[b]      0      new      none (MISS)
-Path disabled or ID of ``PATHS`` or more none       0      none     none (ERROR)
-======================================= =========== ====== ======== ===================
+========================================= =========== ====== ======== ===================
+Case                                      Member      Pinned Source   Table change
+========================================= =========== ====== ======== ===================
+Hit, entry pinned                         entry       1      entry    none
+Hit, unpinned, entry epoch = path epoch   new[b]      1      new      none
+Hit, unpinned, other epoch                old[b]      1      old      none
+Miss, new flag, free way                  new[b]      0      new      insert (INSERTED)
+Miss, new flag, set full                  new[b]      0      new      none (SET_FULL)
+Miss, no new flag, path migrating         old[b]      0      old      none (MISS)
+Miss, no new flag, path stable            new[b]      0      new      none (MISS)
+Path disabled or ID of ``PATHS`` or more  none        0      none     none (ERROR)
+========================================= =========== ====== ======== ===================
 
 An insert writes ``{valid 1, pinned 0, path epoch, signature, member 0}``
 into the lowest-numbered free way. A set-full miss also raises a set-overflow

@@ -1,6 +1,125 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Mesolite-SPR adds a walk-stall report: a migration walk that
+makes no progress for 4,096 cycles raises one WALK_STALLED event (type 3) and
+sets STATE[12], so the control plane can throttle the hot flows that starve
+the cursor (design review, row S1). It is built as a functional ECO on the
+routed database of release 1.1, from commit f550101. The sign-off command
+gave **SIGNOFF PASS** on the ECO's layout with its own configuration, and
+again on release 1.1's layout with the release's configuration. The own
+clock tree check misses the specification's budgets on both, so the block is
+not yet signed off in full.
+
+.. image:: images/layout_1_2.png
+   :alt: Placement of the release 1.2 layout with the ECO's cells in red
+
+Build
+~~~~~
+
+``make eco`` builds release 1.2 from the release 1.1 database as ``make``
+rebuilds it: the patched copy of the tree, its synthesis, the netlist patch
+and stages 7_2 to 7_5, the GDS and the hand-off views. The sign-off command
+ran on this session's build folder, which started empty, first with
+``signoff/mesolite_spr.toml`` and then with
+``signoff/mesolite_spr_walk_stall.toml``, both with ``--record``, followed by
+``make own-checks`` and ``make own-checks-eco``. This is the order of ``make
+signoff``, but the runs were started by hand, and ``make signoff`` was not
+run on a clean clone for this release.
+
+Sign-off
+~~~~~~~~
+
+Release 1.2: **SIGNOFF PASS**, 29 checks passed, with antenna, rebuilt,
+levels, faults and record not applicable. Setup at SS is +1.8 ps in
+``func`` and +6.92 ns in ``shift``, hold +11.4 ps at FF. The frozen check
+found no start cell moved and no change to ports, pins, pin order, outline
+or clock tree beyond the listed cells. Release 1.1 on the same build:
+**SIGNOFF PASS**, 28 checks, with the figures of its own notes below.
+``runs/walk_stall_eco.rst`` holds the report lines.
+
+Own checks
+~~~~~~~~~~
+
+================= ==========================================================
+Check             Result on release 1.2
+================= ==========================================================
+SLVT share        PASS, 26.5%
+Outline           PASS, 309.312 x 207.120 um, 1.49:1
+Clock tree        FAIL, span 83.3 ps at SS and 48.1 ps at FF, insertion max
+                  458.9 and 287.8 ps, macro lead 34.9 and 20.7 ps; open in
+                  ``signoff/pending``
+Floorplan         PASS on the final DEF, eight chains of 1,833 flops
+Scan shift        PASS, eight chains
+Four-state        PASS on the patched RTL and the routed netlist
+Walk gap          PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``;
+                  fails on ``hot_bank`` as it must
+Hand-off views    PASS against ``runs/views_1_2.sha256``, arc gap 0.91 ps
+================= ==========================================================
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- WALK_STALLED event and STATE[12], with their rules in the interface notes
+  under "Walk stall". Where no walk stalls, every result, event and answer
+  and its timing is as in release 1.1, except that a WALK_STALLED that waits
+  in a full FIFO can make a set-overflow event drop.
+- The netlist patch added 274 cells (260 gates and 14 scan flops), removed
+  149 and resized none. Timing and hold repair of the patch's own nets added
+  90 buffers, so 364 cells were added in all (goal 775). No start cell moved.
+  The router rerouted 903 nets in the sign-off command's count, the
+  changed nets and 92 start nets beside them.
+- Setup at SS went from +2.2 to +1.8 ps. Release 1.1's worst endpoints lost
+  up to 5.4 ps in the flow's view, from wires that the router laid beside
+  upper clock nets, and the port endpoints gained (``runs/walk_stall_eco.rst``).
+- Clock-pin slew rose from 37.3 to 47.1 ps at TT (limit 60 ps), on the leaf
+  of one new flop.
+- The hand-off SPEF has a fixed ``*DATE`` line, so a rebuild repeats its
+  checksum. ``make check-views`` holds every view to the published checksums.
+
+Views
+~~~~~
+
+The views are in ``build/walk_stall/handoff/`` of the release build. None of
+them is committed. Checksums of the release run, also in
+``runs/views_1_2.sha256``:
+
+================================ ============ ==================================================================
+File                             Size (bytes) sha256
+================================ ============ ==================================================================
+``mesolite_spr.gds``             204,983,806  9ced7b6695baa63f7b96e343fea447df4907eb8e08bb45d7288429f1a8e8fdae
+``mesolite_spr.lef``             3,984,122    800a2b33376eaf990b871bb887ac2432d4d774ac7009c56164f32bd95eecac77
+``mesolite_spr.v``               10,315,631   492621f00e4af1f65fd0ccb43b39c89335e95638f64636839eeb7d3e70b8bbdc
+``mesolite_spr_slow.lib``        619,233      6984b7c5383e9e55d60e9ec70521dda371258744444b6269bb991ce3a263d234
+``mesolite_spr_typical.lib``     631,399      66bf75e1677d9bae8734fbf1c59ee54c4c842bef15e727f74b2135454094460b
+``mesolite_spr_fast.lib``        626,079      63575ad3ab85caa8ca4f043816b91868114018b8a680b02e9e65748e714f96af
+``mesolite_spr_slow.spef``       224,172,556  e4907ebeeea090176242c2c8d5ddf7d462803df227c5913bd8fb9e68074babb0
+``mesolite_spr_typical.spef``    224,172,556  e4907ebeeea090176242c2c8d5ddf7d462803df227c5913bd8fb9e68074babb0
+``mesolite_spr_fast.spef``       224,172,556  e4907ebeeea090176242c2c8d5ddf7d462803df227c5913bd8fb9e68074babb0
+``mesolite_spr_func.sdc``        58,895       8ab9cd8cee2f794ed5af9a9feda1a4c13ec5beaf07575208aaab8a09bf920744
+``mesolite_spr_shift.sdc``       58,855       30a5d94e216ed0eb549ff7b3b1c8b47232e4e6308a4a53056337622e6bcdd6ec
+``mesolite_spr_scan_chains.txt`` 732,769      172c0d0435902b50ff47c5f221b91722e5696bd0eba033f82e251844541c7e0a
+================================ ============ ==================================================================
+
+The ECO's layout was not rebuilt a second time, so it is not yet shown that
+a rebuild repeats these checksums.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Those of release 1.1 below, except that a stalled walk is now reported.
+  It still stalls.
+- The flow's own equivalence job gives no answer on a netlist behind the
+  clock tree, so the patch was checked before placement by the sign-off
+  command's equivalence check.
+- Two mutant survivors of the ECO's configuration lie in release 1.1 logic
+  and have no new test (``runs/walk_stall_eco.rst``).
+- The walk-gap figure comes from the RTL only; netlist runs check only that
+  no WALK_STALLED is raised outside the runs that stall a walk on purpose.
+
 Release 1.1
 -----------
 
@@ -9,6 +128,9 @@ command gave **SIGNOFF PASS** on its layout, the first time for this block.
 Every own check passes except the clock tree check, whose misses of the
 specification's clock budgets stand in ``signoff/pending``, so the block is
 not yet signed off in full. Its views replace those of 1.0.
+
+.. image:: images/layout.png
+   :alt: Placement of the release 1.1 layout with the cells coloured by group
 
 Build
 ~~~~~

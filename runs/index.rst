@@ -33,6 +33,11 @@ release 1.1 flow (E)     294aa6e  ECO routed  +4.3     0          +11.4 FF   36 
 release 1.1 (E, slack)   294aa6e  sign-off    met      0          met        36       n/a   n/a
 provable CRC             crc form ECO routed  -4.5     -40.1      +10.2 FF   n/a      n/a   n/a
 release_signoff (1.1)    294aa6e  sign-off    +2.2     0          +11.4      36       0     12,468 um2
+walk stall (one leaf)    eco 1.2  ECO routed  -4.2     n/a        +11.4 FF   n/a      0     n/a
+walk stall (leaf rule)   eco 1.2  ECO routed  -6.0     n/a        +11.4 FF   n/a      0     n/a
+walk stall (leaf margin) eco 1.2  sign-off    +1.9     0          +11.4      n/a      0     n/a
+release 1.2 flow         eco 1.2  ECO routed  +1.5     0          +11.4 FF   n/a      0     n/a
+release_signoff (1.2)    eco 1.2  sign-off    +1.8     0          +11.4      n/a      0     12,493 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -43,8 +48,11 @@ Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
 ``timing_correlation.rst`` (the correlation rows, sign-off by ``--only
 slack``), ``power_grid.rst``, ``spine_placement.rst`` (runs A to E and the
 tap runs), ``equivalence.rst`` (the provable CRC),
-``release_signoff.rst`` and ``walk_stall_netlist_patch.rst`` (the release
-1.2 netlist patch, no timing row yet). Figures of the sign-off rows are the
+``release_signoff.rst``, ``walk_stall_netlist_patch.rst`` (the release
+1.2 netlist patch) and ``walk_stall_eco.rst`` (the release 1.2 layout and
+sign-off rows; RTL ``eco 1.2`` is release 1.1's RTL with
+``eco/walk_stall.patch``, and the first three rows are the ECO's own runs
+before its final scan and clock-leaf rules). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

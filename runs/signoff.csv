@@ -14,3 +14,18 @@ mesolite_spr,setup_slack_ns,0.002198
 mesolite_spr,synth_cells,47099
 mesolite_spr,timed_endpoints,81201
 mesolite_spr,wire_length_um,1.5275e+06
+mesolite_spr_walk_stall,bench_latency_cycles,9
+mesolite_spr_walk_stall,bench_lookup_rate_pct,100
+mesolite_spr_walk_stall,bench_walk_cycles,3374
+mesolite_spr_walk_stall,cell_area_um2,12493.2
+mesolite_spr_walk_stall,core_area_um2,62944.7
+mesolite_spr_walk_stall,die_area_um2,64064.7
+mesolite_spr_walk_stall,excepted_endpoints,0
+mesolite_spr_walk_stall,exceptions,1
+mesolite_spr_walk_stall,hold_slack_ns,0.0114
+mesolite_spr_walk_stall,period_ns,0.889
+mesolite_spr_walk_stall,power_mw,124.998
+mesolite_spr_walk_stall,setup_slack_ns,0.001784
+mesolite_spr_walk_stall,synth_cells,47345
+mesolite_spr_walk_stall,timed_endpoints,81271
+mesolite_spr_walk_stall,wire_length_um,1.53235e+06

@@ -9,56 +9,67 @@ cursor pins the open flows of a rebalanced path in bank slots that lookups
 leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 47,000 synthesized cells and 20 SRAM macros.
 
-![Floorplan of the routed layout](doc/images/layout.png)
+![Placement of the release 1.2 layout, ECO cells in red](doc/images/layout_1_2.png)
 
-The picture is the placement of the routed layout of commit 7f141c4 (release
-1.1), made by `make readme-picture`. The 20 macros (hatched) stand in two
-rows around the spine and the rest of the core logic (blue). Each bank's
-logic lies in the channel between its two macros (green), the member tables'
-logic in the middle column (yellow) and the front end on the west strip
-(magenta). Clock-tree buffers and gates are red.
+The picture is the placement of the release 1.2 layout, built from commit
+f550101 by `make eco` and drawn by `make eco-picture`: the 364 cells of the
+walk-stall ECO in red, at the west end of the spine and in the front-end
+strip, and release 1.1's cells in grey. The 20 macros stand in two rows
+around the spine. The release 1.1 picture with the cells coloured by group
+is `doc/images/layout.png` (`make readme-picture`, commit 7f141c4).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS**. The run of `make signoff` on a
-clean clone of commit 7f141c4 (80 minutes on eight threads) passed 28 checks,
-with frozen, antenna, rebuilt, levels, faults and record not applicable.
-Every own check passes except the clock tree check, which misses the
-specification's span, insertion and macro-lead budgets, so the block is not
-yet signed off in full. The floorplan check passed on that build after
-commit e69ea7a, which changed only that check (`runs/release_signoff.rst`).
-`signoff/pending` lists every open item with its figure.
+Release 1.2 adds a walk-stall report to release 1.1 as a functional ECO on
+its routed database (`doc/release.rst`, `runs/walk_stall_eco.rst`). The
+sign-off command gives **SIGNOFF PASS** for both: for the ECO's layout with
+`signoff/mesolite_spr_walk_stall.toml` (29 checks passed, frozen and goals
+among them) and for release 1.1's layout with `signoff/mesolite_spr.toml`
+(28 checks passed). Both runs were made on one build folder that started
+empty, by hand in the order of `make signoff`, with the release 1.2 layout
+built from commit f550101's files. `make signoff` itself was not run on a
+clean clone for release 1.2. That build's release 1.1 layout repeats the
+layout of commit 7f141c4: its GDS, LEF, netlist, timing views, constraints
+and chain order have the published checksums.
+Every own check passes on both layouts except the clock tree check, which
+misses the specification's span, insertion and macro-lead budgets, so the
+block is not yet signed off in full. `signoff/pending` lists every open item
+with its figure.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | +2.2 ps func, +6.92 ns shift | sign-off, layout of 7f141c4 |
-| Hold | SS, TT and FF, both modes | +11.4 ps at FF | sign-off, layout of 7f141c4 |
-| Clock-pin slew | 60 ps at TT | 37.3 ps | sign-off clocks, layout of 7f141c4 |
-| Port register skew | 5% of the period | 43.3 ps | sign-off clocks, layout of 7f141c4 |
-| Clock tree (specification's budgets) | span 50/30 ps, insertion 450/270 ps, macro lead 40-60/24-36 ps at SS/FF | span 83.2/48.1 ps, insertion max 458.1/287.3 ps, lead 34.5/20.5 ps (not met) | own check, layout of 7f141c4 |
-| Latency | 9 cycles for every bank | 9 | bench workload, sign-off |
-| Lookup rate | one a cycle on random keys | 100% | bench workload, sign-off |
-| Cursor walk | 8,000 cycles at full rate | 3,374 (an eighth new, an eighth closes); 3,912 (half new, half closing) | bench workload and heavy_write, sign-off |
-| Outline | at most 1.5:1, 53% starting utilization, die at most 64,100 um2 | 309.312 x 207.120 um, 64,064.7 um2, 1.49:1, 53.0% | sign-off goals and own check, layout of 7f141c4 |
-| IR drop | 3% per rail | 0.81% VDD, 0.90% VSS at 124.9 mW, estimate | sign-off, layout of 7f141c4 |
-| SLVT | at most 35% of cells | 26.3% | own check, layout of 7f141c4 |
-| Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, layout of 7f141c4 |
-| Cells | about 48,000 | 47,099 synthesized (`PATHS` = 64), 77,463 placed and routed (taps and fill aside) | sign-off size, flow report |
+| Target | Specification | Release 1.1 (7f141c4) | Release 1.2 (f550101) | Run |
+|---|---|---|---|---|
+| Setup | 889 ps at SS 0.63 V 100 C, OCV 5%, both modes | +2.2 ps func, +6.92 ns shift | +1.8 ps func, +6.92 ns shift | sign-off |
+| Hold | SS, TT and FF, both modes | +11.4 ps at FF | +11.4 ps at FF | sign-off |
+| Clock-pin slew | 60 ps at TT | 37.3 ps | 47.1 ps | sign-off clocks |
+| Port register skew | 5% of the period | 43.3 ps | 43.0 ps | sign-off clocks |
+| Clock tree (specification's budgets) | span 50/30 ps, insertion 450/270 ps, macro lead 40-60/24-36 ps at SS/FF | span 83.2/48.1 ps, insertion max 458.1/287.3 ps, lead 34.5/20.5 ps (not met) | span 83.3/48.1 ps, insertion max 458.9/287.8 ps, lead 34.9/20.7 ps (not met) | own check |
+| Latency | 9 cycles for every bank | 9 | 9 | bench workload, sign-off |
+| Lookup rate | one a cycle on random keys | 100% | 100% | bench workload, sign-off |
+| Cursor walk | 8,000 cycles at full rate | 3,374 (an eighth new, an eighth closes); 3,912 (half new, half closing) | the same | bench workload and heavy_write, sign-off |
+| Walk stall | reported after 4,096 cycles without progress | not reported | 4,090 cycles after the MIGRATE answer in `hot_bank`; longest healthy gap 12 and 13 cycles | bench, own walk-gap check (RTL) |
+| ECO size | at most 775 cells added, no start cell moved | n/a | 364 added, 149 removed, 0 resized, 0 moved | sign-off frozen and goals |
+| Outline | at most 1.5:1, 53% starting utilization, die at most 64,100 um2 | 309.312 x 207.120 um, 64,064.7 um2, 1.49:1, 53.0% | the same | sign-off goals and own check |
+| IR drop | 3% per rail | 0.81% VDD, 0.90% VSS at 124.9 mW, estimate | 0.815% VDD, 0.90% VSS at 125.0 mW, estimate | sign-off |
+| SLVT | at most 35% of cells | 26.3% | 26.5% | own check |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off |
+| Cells | about 48,000 | 47,099 synthesized (`PATHS` = 64), 77,463 placed and routed | 47,345 synthesized, 77,757 placed and routed | sign-off size, flow report |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
 
 Closed: the specification and interface (`doc/`), the review table
-(`doc/design_review.rst`, with the closure rows F1 to F6), two Murphi models
-(`make model`), the reference model and the eleven-run bench with 100% line
-and branch coverage and the mutant bars met (30 of 30 drawn mutants caught;
-four control survivors, each listed with its reason in the specification),
-RTL freeze (commit 294aa6e), the flow to GDS with a scripted two-round ECO
-on the routed database that extracts as sign-off does, setup and hold at
-every corner in both modes, the hand-off views at SS, TT and FF with their
-own check (`make check-views`), and the own scan-shift, four-state, SLVT,
-outline and floorplan checks.
+(`doc/design_review.rst`, with the closure rows F1 to F6 and the ECO's rows
+E1 to E8), two Murphi models (`make model`), the reference model and the
+bench (eleven runs for release 1.1, twelve with `hot_bank` for release 1.2)
+with 100% line and branch coverage and the mutant bars met, RTL freeze
+(commit 294aa6e) with the release 1.2 change as a patch in `eco/`, the flow
+to GDS with a scripted two-round ECO that extracts as sign-off does, the
+walk-stall ECO on the routed database (`make eco`) with its netlist patch,
+equivalence before placement, frozen check and cell goal, setup and hold at
+every corner in both modes, the hand-off views at SS, TT and FF held to
+their published checksums (`make check-views`), and the own scan-shift,
+four-state, SLVT, outline, floorplan and walk-gap checks.
 
 Open, each with its record:
 
@@ -66,9 +77,10 @@ Open, each with its record:
   macro-lead budgets. Three tree changes did not move it more than the tree
   builder's result moves from one placement to the next
   (`runs/spine_placement.rst`, `runs/clock_structure.rst`).
-- Global routing leaves 36 edges over the adjusted capacity before detailed
-  routing, 26 of them at the member-table pocket walls. Detailed routing is
-  clean (`runs/power_grid.rst`, `runs/global_route_overflow.rst`).
+- Global routing of release 1.1 leaves 36 edges over the adjusted capacity
+  before detailed routing, 26 of them at the member-table pocket walls.
+  Detailed routing is clean (`runs/power_grid.rst`,
+  `runs/global_route_overflow.rst`).
 - The spine-centre logic has no placement region: a region for it needs 85
   to 98% of the spine, and each region tried lost far more setup than the
   spread costs (`runs/spine_placement.rst`).
@@ -77,6 +89,10 @@ Open, each with its record:
   compared. The RTL has no scan chains, so shift mode has no counterpart to
   prove against, and the chains are checked only by the scan shift
   simulation.
+- The flow's own equivalence job gives no answer on a netlist behind the
+  clock tree (release 1.1's routed netlist too), so the ECO's patch was
+  checked before placement by the sign-off command's equivalence check
+  (`runs/walk_stall_netlist_patch.rst`).
 - In sign-off's rtl check, 27 of 46,557 compare points (the CRC bits of the
   hash register) rest on 20,000 random cycles, not on a proof. A provable
   form of the CRC was built, but its layout missed setup
@@ -84,11 +100,17 @@ Open, each with its record:
 - The scan enable reaches five flops through 33 repeaters that timing repair
   left.
 - Walks under traffic that reads one bank or one member-table macro every
-  cycle with changing rows can stall (design review, row S1).
+  cycle with changing rows still stall. Release 1.2 reports them.
+- The ECO cost release 1.1's worst endpoints up to 5.4 ps in the flow's
+  view (sign-off setup +2.2 to +1.8 ps) through wires laid beside upper
+  clock nets, and its mutant draw left two survivors in release 1.1 logic
+  without a new test (`runs/walk_stall_eco.rst`).
+- The ECO's layout was built once, so it is not yet shown that a rebuild
+  repeats its view checksums.
 
-Release 1.1 (`doc/release.rst`) was built from commit 7f141c4 by that run.
-Its notes give the views' checksums, the changes since 1.0 and what the chip
-top must still do.
+Release 1.2 (`doc/release.rst`) is built from commit f550101 and release 1.1
+from commit 7f141c4. The notes give the views' checksums, the changes and
+what the chip top must still do.
 
 ## Use
 
@@ -97,12 +119,14 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the flow through detailed placement with its constraint, macro and
+checks for release 1.1 and for the release 1.2 ECO, the flow through
+detailed placement with its constraint, macro and
 supply checks, the floorplan check, equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF. Other targets: `make
 place`, `make final`, `make handoff`, `make check-views`, `make model`
-(outside CI), and `make signoff`, which rebuilds everything from synthesis,
-runs the sign-off command with `--record` and then the own checks.
+(outside CI), `make eco`, which builds release 1.2 on release 1.1's routed
+database, and `make signoff`, which rebuilds both from synthesis, runs the
+sign-off command with `--record` on each and then their own checks.
 
 `build/` is where everything is built; make it a link to a scratch folder
 before the first run. The flow reads the ASAP7 platform from the installed
@@ -127,8 +151,9 @@ pictures, and KLayout merges the GDS.
 | `model/` | Murphi models |
 | `constraints/` | SDC for `func` and `shift`, and for the hand-off views |
 | `flow/` | one layout script per stage, settings by stage |
+| `eco/` | the release 1.2 ECO: its source patch, netlist patch, layout stages and make rules |
 | `scripts/` | own checks (floorplan, outline, SLVT share, clock tree, scan chains, hand-off views) |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | tool command lines, synthesis script, hooks, tool notes |
