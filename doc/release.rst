@@ -104,8 +104,9 @@ File                             Size (bytes) sha256
 ``mesolite_spr_scan_chains.txt`` 732,769      172c0d0435902b50ff47c5f221b91722e5696bd0eba033f82e251844541c7e0a
 ================================ ============ ==================================================================
 
-The ECO's layout was not rebuilt a second time, so it is not yet shown that
-a rebuild repeats these checksums.
+``make eco THREADS=8`` on a clean clone of commit b948a9f, with an empty
+build folder, rebuilt release 1.1 and the ECO in 18.5 minutes and repeated
+all twelve checksums.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

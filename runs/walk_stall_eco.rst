@@ -163,6 +163,7 @@ Not done or open
   the ports but neither is proved, and no new test was written for them.
 - The sign-off runs of both configurations were started by hand on one
   build folder, in the order of ``make signoff``. ``make signoff`` itself
-  was not run on a clean clone.
+  was not run on a clean clone. ``make eco THREADS=8`` on a clean clone of
+  commit b948a9f repeated all twelve view checksums of this layout.
 
 

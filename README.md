@@ -105,8 +105,6 @@ Open, each with its record:
   view (sign-off setup +2.2 to +1.8 ps) through wires laid beside upper
   clock nets, and its mutant draw left two survivors in release 1.1 logic
   without a new test (`runs/walk_stall_eco.rst`).
-- The ECO's layout was built once, so it is not yet shown that a rebuild
-  repeats its view checksums.
 
 Release 1.2 (`doc/release.rst`) is built from commit f550101 and release 1.1
 from commit 7f141c4. The notes give the views' checksums, the changes and
