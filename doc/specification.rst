@@ -692,9 +692,16 @@ by a monitor bound to the top level that watches the walk-active bit and the
 progress counter (``make walk-gap``). The ports cannot show it: a
 STATUS_READ every cycle would replace the lookups, and every read leaves a
 slot to the cursor. The netlist runs check only that no WALK_STALLED is
-raised outside ``hot_bank``.
-In release 1.2's build the longest run without an advance was 12 cycles in
+raised outside the runs that stall a walk on purpose. In release 1.2's
+build the longest run without an advance was 12 cycles in
 ``workload`` and 13 in ``heavy_write``, far below 4,096.
+
+Coverage of the patched RTL stays at 100% of lines and branches. The ECO's
+mutant draw in its sign-off run caught 30 of 30 mutants and 18 of 20 in
+control logic. No survivor lies in the new logic. Two survivors lie in
+release 1.1 logic and have no test yet: the newest-copy select's ``sram_op`` valid bit stuck at 1,
+and member-table 0's chip enable stuck at 1, which only adds idle reads. We
+believe neither shows at the ports, but this is not proved.
 
 Building the ECO
 ~~~~~~~~~~~~~~~~
