@@ -27,8 +27,13 @@ ran on this session's build folder, which started empty, first with
 ``signoff/mesolite_spr.toml`` and then with
 ``signoff/mesolite_spr_walk_stall.toml``, both with ``--record``, followed by
 ``make own-checks`` and ``make own-checks-eco``. This is the order of ``make
-signoff``, but the runs were started by hand, and ``make signoff`` was not
-run on a clean clone for this release.
+signoff``, but the runs were started by hand. On a clean clone with an
+empty build folder and the lock beside it, ``make eco THREADS=8`` (commit
+b948a9f, 18.5 minutes) repeated all twelve view checksums, and the ECO's
+sign-off with ``--record`` and ``make own-checks-eco`` on that build (commit
+6f2085c, documentation changes only, 64 minutes) gave the same SIGNOFF PASS,
+figures and own-check results. ``make signoff`` as one
+command was not run on a clean clone for this release.
 
 Sign-off
 ~~~~~~~~

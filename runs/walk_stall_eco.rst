@@ -164,6 +164,8 @@ Not done or open
 - The sign-off runs of both configurations were started by hand on one
   build folder, in the order of ``make signoff``. ``make signoff`` itself
   was not run on a clean clone. ``make eco THREADS=8`` on a clean clone of
-  commit b948a9f repeated all twelve view checksums of this layout.
+  commit b948a9f repeated all twelve view checksums of this layout, and the
+  ECO's sign-off and own checks on that build (commit 6f2085c) gave the same
+  SIGNOFF PASS, figures and results.
 
 

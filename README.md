@@ -27,10 +27,15 @@ sign-off command gives **SIGNOFF PASS** for both: for the ECO's layout with
 among them) and for release 1.1's layout with `signoff/mesolite_spr.toml`
 (28 checks passed). Both runs were made on one build folder that started
 empty, by hand in the order of `make signoff`, with the release 1.2 layout
-built from commit f550101's files. `make signoff` itself was not run on a
-clean clone for release 1.2. That build's release 1.1 layout repeats the
-layout of commit 7f141c4: its GDS, LEF, netlist, timing views, constraints
-and chain order have the published checksums.
+built from commit f550101's files. That build's release 1.1 layout repeats
+the layout of commit 7f141c4: its GDS, LEF, netlist, timing views,
+constraints and chain order have the published checksums. On a clean clone
+with an empty build folder and the lock beside it, `make eco THREADS=8`
+(commit b948a9f, 18.5 minutes) repeated all twelve release 1.2 view
+checksums, and the ECO's sign-off with `--record` and `make own-checks-eco`
+on that build (commit 6f2085c, documentation changes only, 64 minutes) gave
+the same SIGNOFF PASS, figures and own-check results. `make signoff` as one
+command was not run on a clean clone for release 1.2.
 Every own check passes on both layouts except the clock tree check, which
 misses the specification's span, insertion and macro-lead budgets, so the
 block is not yet signed off in full. `signoff/pending` lists every open item
