@@ -58,7 +58,8 @@
       "+test=bubbles +seed=8",
       "+test=mixed +seed=9",
       "+test=mixed +seed=10",
-      "+test=stamp_merge +seed=11"
+      "+test=stamp_merge +seed=11",
+      "+test=hot_bank +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Releases 1.1 and 1.2 are built from commit 971f8df, where ``make signoff``
+rebuilds release 1.1 from synthesis and release 1.2 as an ECO on its routed
+database, and signs off both. They were signed off with only the limits file
+locked. The main line has since locked the testbench at release 1.2's bench,
+so re-running their sign-off needs the lock of their day, the limits file
+alone. On a clean clone of 971f8df with an empty build folder and that lock
+beside it, ``make signoff THREADS=8 SIGNOFF_JOBS=8`` as one command (2 h 17
+min) gave SIGNOFF PASS for both configurations, release 1.1 with 28 checks
+passed (setup +2.198 ps, hold +11.4 ps, power 124.89 mW) and release 1.2
+with 29 (setup +1.784 ps, hold +11.4 ps, power 125.0 mW, 364 cells added).
+The view check passed on both layouts, so every published checksum below
+repeats, the SPEFs included. The own scan-shift, four-state, SLVT, outline,
+floorplan and walk-gap checks passed, and the clock tree check failed on
+both with the figures given below.
+
 Release 1.2
 -----------
 
@@ -32,8 +47,8 @@ empty build folder and the lock beside it, ``make eco THREADS=8`` (commit
 b948a9f, 18.5 minutes) repeated all twelve view checksums, and the ECO's
 sign-off with ``--record`` and ``make own-checks-eco`` on that build (commit
 6f2085c, documentation changes only, 64 minutes) gave the same SIGNOFF PASS,
-figures and own-check results. ``make signoff`` as one
-command was not run on a clean clone for this release.
+figures and own-check results. ``make signoff`` as one command on a clean
+clone of 971f8df then repeated both sign-offs, as stated at the top.
 
 Sign-off
 ~~~~~~~~

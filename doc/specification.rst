@@ -626,8 +626,8 @@ Starting utilization                 53.0%
 The die adds a margin of 1.08 um on each side of the core. The front-end
 strip is 39.95 um wide and the spine 36.96 um high.
 
-Walk-stall ECO (release 1.2)
-----------------------------
+Walk stall
+----------
 
 Release 1.1 listed one high-severity weakness that the control plane could
 not see: traffic that reads one bank, or one member-table macro, in every
@@ -703,51 +703,14 @@ release 1.1 logic and have no test yet: the newest-copy select's ``sram_op`` val
 and member-table 0's chip enable stuck at 1, which only adds idle reads. We
 believe neither shows at the ports, but this is not proved.
 
-Building the ECO
-~~~~~~~~~~~~~~~~
+Release 1.2 as an ECO
+~~~~~~~~~~~~~~~~~~~~~
 
-The frozen design's RTL, bench and scripts stay at release 1.1, so ``make``
-still rebuilds the release 1.1 database. The ECO is built on that database
-by its own stages (``make eco``):
-
-- ``eco/walk_stall.patch`` holds every RTL, bench, model and design-file
-  change. Make copies the tree to ``build/walk_stall/src``, applies the patch
-  there, and writes a design file whose sources are the copy's.
-- The patched RTL is synthesized with the release's script and settings
-  (47,365 cells against 47,119). That netlist is the ECO's ``files.synth``.
-- The two synthesized netlists are compared at every register, clock-gate
-  enable and test-enable pin and output port. Register names match, gate and
-  net names do not, so a point whose cone is built differently is decided by
-  simulation and a SAT proof of the two cones. A register group behind a
-  clock gate loads only when the gate allows it, so a changed enable is a
-  compare point of its own.
-- The cones of the changed points are copied into the routed database
-  (stage 7_1). Cone inputs are taken from nets of the layout that carry the
-  same function, matched against the layout's own netlist, because repair
-  had remapped gates without renaming them. A changed enable drives the
-  existing enable net, so every gate copy of the clock tree follows it. The
-  release's gates that then drive nothing are removed.
-- New flops are scan flops at the place of their logic, stitched into the
-  nearest chain link and clocked from the nearest leaf with the right gate.
-  A leaf takes one new flop at most, and only if its registers keep 25 ps
-  of setup after them and 20 ps of hold into them with the release's
-  extraction, because a new sink lengthens the leaf's wire. Twelve flops on
-  one leaf had raised its slew from 34 to 53 ps and delayed the release's
-  worst paths from it by 13 ps.
-- Before placement, the sign-off command's equivalence check compares the
-  patched netlist with the patched RTL (``make eco-equiv``), and must fail
-  when one clock-gate enable is left out of the patch (``make
-  eco-equiv-bad``).
-- Stage 7_2 legalizes the new cells with every start cell locked. Stage 7_3
-  sets every start cell and every net outside the patch dont_touch and
-  repairs the patch's own paths at both corners. The release flow's ECO
-  stage is not run again: with its 5 ps setup margin it would start on
-  release 1.1's worst spine endpoints, which the patch never touches.
-  Stage 7_4 routes the changed nets incrementally and stage 7_5 fills,
-  extracts and writes the final views.
-
-The ECO has its own sign-off configuration with the same locked limits. Its
-``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
-clock tree of the release 1.1 database, except the cells that the patch
-removes and the flops that it adds to the tree. Its goals are at most 775
-cells added (1% of release 1.1's 77,463) and no start cell moved.
+Release 1.2 was built as a functional ECO on release 1.1's routed database
+(commit 971f8df, ``make eco``). The RTL and bench change was a patch applied
+to a copy of the tree, the changed cones were copied into the routed
+database by a netlist compare, and a sign-off configuration of its own held
+the start's placement and clock tree with a goal of at most 775 cells added.
+The records are ``runs/walk_stall_netlist_patch.rst`` and
+``runs/walk_stall_eco.rst``. From release 1.3 the patch is part of the RTL
+and the bench, and the design is built from synthesis.

@@ -17,6 +17,7 @@ module mesolite_core
   output logic [10:0] overflow_set,
   output logic        walk_finished,
   output logic        mig_in_flight,
+  output logic        walk_advance,
   output logic [11:0] walk_progress
 );
 
@@ -159,6 +160,7 @@ module mesolite_core
     .issue_bucket   (issue_bucket),
     .issue_member   (issue_member),
     .walk_finished  (walk_finished),
+    .walk_advance   (walk_advance),
     .walk_progress  (walk_progress)
   );
 

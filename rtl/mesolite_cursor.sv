@@ -31,6 +31,7 @@ module mesolite_cursor
   output logic [10:0]           issue_bucket,
   output logic [11:0]           issue_member,
   output logic                  walk_finished,
+  output logic                  walk_advance,   // walk_progress moves at the next edge
   output logic [11:0]           walk_progress
 );
 
@@ -267,5 +268,7 @@ module mesolite_cursor
       end
     end
   end
+
+  assign walk_advance = issued | taken_over;
 
 endmodule

@@ -6,6 +6,7 @@ module mesolite_event_fifo
   input  logic        rst_i,
   input  logic        scan_en,
   input  logic        walk_push,
+  input  logic        stall_push,
   input  logic [6:0]  walk_path,
   input  logic        overflow_valid,
   input  logic [10:0] overflow_set,
@@ -41,20 +42,23 @@ module mesolite_event_fifo
   assign event_space = (kept != 3'(EVENT_ENTRIES));
   assign walk_event_queued = |(valid & walk_entry);
 
-  // The walk-complete event goes ahead of a set overflow of the same
+  // An event of the walking path goes ahead of a set overflow of the same
   // cycle, and the overflow is dropped if that fills the FIFO.
-  assign overflow_slot = kept + 3'(walk_push);
+  logic path_push;
+
+  assign path_push = walk_push | stall_push;
+  assign overflow_slot = kept + 3'(path_push);
   assign overflow_push = overflow_valid & (overflow_slot != 3'(EVENT_ENTRIES));
 
   // ENTRIES
-  logic [15:0] walk_word;
+  logic [15:0] path_word;
   logic [15:0] overflow_word;
 
-  assign walk_word = {EVT_WALK_DONE, 5'b0, walk_path};
+  assign path_word = {stall_push ? EVT_WALK_STALLED : EVT_WALK_DONE, 5'b0, walk_path};
   assign overflow_word = {EVT_SET_OVERFLOW, 1'b0, overflow_set};
 
   for (genvar e = 0; e < EVENT_ENTRIES; e++) begin : entry
-    logic        write_walk;
+    logic        write_path;
     logic        write_overflow;
     logic        shift_in;
     logic        next_valid;
@@ -62,24 +66,24 @@ module mesolite_event_fifo
     logic [15:0] next_word;
     logic        gated_clk;
 
-    assign write_walk = walk_push & (kept == 3'(e));
+    assign write_path = path_push & (kept == 3'(e));
     assign write_overflow = overflow_push & (overflow_slot == 3'(e));
 
     if (e < EVENT_ENTRIES - 1) begin : upper
       assign shift_in = pop & valid[e+1];
-      assign next_word = write_walk ? walk_word : write_overflow ? overflow_word : words[e+1];
-      assign next_walk = write_walk | (~write_overflow & walk_entry[e+1]);
-      assign next_valid = write_walk | write_overflow | (pop ? valid[e+1] : valid[e]);
+      assign next_word = write_path ? path_word : write_overflow ? overflow_word : words[e+1];
+      assign next_walk = write_path ? walk_push : (~write_overflow & walk_entry[e+1]);
+      assign next_valid = write_path | write_overflow | (pop ? valid[e+1] : valid[e]);
     end else begin : top
       assign shift_in = 1'b0;
-      assign next_word = write_walk ? walk_word : overflow_word;
-      assign next_walk = write_walk;
-      assign next_valid = write_walk | write_overflow | (~pop & valid[e]);
+      assign next_word = write_path ? path_word : overflow_word;
+      assign next_walk = write_path & walk_push;
+      assign next_valid = write_path | write_overflow | (~pop & valid[e]);
     end
 
     mesolite_clock_gate gate (
       .clk         (clk),
-      .enable      (write_walk | write_overflow | shift_in | rst_i),
+      .enable      (write_path | write_overflow | shift_in | rst_i),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -26,6 +26,7 @@ module mesolite_hash_stage
   input  logic        migrate_busy,
   input  logic [2:0]  event_count,
   input  logic [11:0] walk_progress,
+  input  logic        walk_stalled,
   input  logic [15:0] overflow_drops,
   output logic        hash_valid,
   output hash_op_t    hash_op
@@ -86,7 +87,7 @@ module mesolite_hash_stage
   logic [31:0] state_word;
   logic [15:0] bubbles;
 
-  assign state_word = {walk_active, walk_pending, walk_path, event_count, 8'b0, walk_progress};
+  assign state_word = {walk_active, walk_pending, walk_path, event_count, 7'b0, walk_stalled, walk_progress};
 
   // DECODE
   kind_t       kind;

@@ -35,6 +35,7 @@ package mesolite_pkg;
   // EVENT TYPES
   localparam logic [3:0] EVT_WALK_DONE    = 4'd1;
   localparam logic [3:0] EVT_SET_OVERFLOW = 4'd2;
+  localparam logic [3:0] EVT_WALK_STALLED = 4'd3;
 
   // SIZES
   localparam int BANKS         = 8;
@@ -90,6 +91,7 @@ package mesolite_pkg;
   // FRONT END
   localparam int RECEIVER_ENTRIES = 8;
   localparam int EVENT_ENTRIES    = 4;
+  localparam int STALL_CYCLES     = 4096;   // cycles without progress before WALK_STALLED
 
   // STATUS REGISTERS
   localparam logic [3:0] REG_STATE          = 4'd0;

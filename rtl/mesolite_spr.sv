@@ -86,6 +86,7 @@ module mesolite_spr
   logic        migrate_busy;
   logic [2:0]  event_count;
   logic [11:0] walk_progress;
+  logic        walk_stalled;
   logic [15:0] overflow_drops;
 
   mesolite_hash_stage #(
@@ -113,6 +114,7 @@ module mesolite_spr
     .migrate_busy    (migrate_busy),
     .event_count     (event_count),
     .walk_progress   (walk_progress),
+    .walk_stalled    (walk_stalled),
     .overflow_drops  (overflow_drops),
     .hash_valid      (hash_valid),
     .hash_op         (hash_op)
@@ -122,7 +124,9 @@ module mesolite_spr
   logic mig_in_flight;
   logic event_space;
   logic walk_event_queued;
+  logic walk_advance;
   logic walk_push;
+  logic stall_push;
 
   mesolite_walk_state walk_state (
     .clk               (clk),
@@ -132,6 +136,7 @@ module mesolite_spr
     .migrate_path      (request.path),
     .migrate_desc      (migrate_desc),
     .walk_finished     (walk_finished),
+    .walk_advance      (walk_advance),
     .hash_migrating    (hash_valid & hash_op.desc.migrating),
     .mig_in_flight     (mig_in_flight),
     .event_space       (event_space),
@@ -143,6 +148,8 @@ module mesolite_spr
     .walk_size         (walk_size),
     .walk_sel          (walk_sel),
     .walk_push         (walk_push),
+    .stall_push        (stall_push),
+    .walk_stalled      (walk_stalled),
     .migrate_busy      (migrate_busy)
   );
 
@@ -155,6 +162,7 @@ module mesolite_spr
     .rst_i             (rst_i),
     .scan_en           (scan_en),
     .walk_push         (walk_push),
+    .stall_push        (stall_push),
     .walk_path         (walk_path),
     .overflow_valid    (overflow_valid),
     .overflow_set      (overflow_set),
@@ -184,6 +192,7 @@ module mesolite_spr
     .overflow_set   (overflow_set),
     .walk_finished  (walk_finished),
     .mig_in_flight  (mig_in_flight),
+    .walk_advance   (walk_advance),
     .walk_progress  (walk_progress)
   );
 

@@ -12,7 +12,7 @@ leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 ![Placement of the release 1.2 layout, ECO cells in red](doc/images/layout_1_2.png)
 
 The picture is the placement of the release 1.2 layout, built from commit
-f550101 by `make eco` and drawn by `make eco-picture`: the 364 cells of the
+f550101 by `make eco` and drawn by `make eco-picture` at commit 971f8df: the 364 cells of the
 walk-stall ECO in red, at the west end of the spine and in the front-end
 strip, and release 1.1's cells in grey. The 20 macros stand in two rows
 around the spine. The release 1.1 picture with the cells coloured by group
@@ -20,26 +20,28 @@ is `doc/images/layout.png` (`make readme-picture`, commit 7f141c4).
 
 ## Status
 
-Release 1.2 adds a walk-stall report to release 1.1 as a functional ECO on
-its routed database (`doc/release.rst`, `runs/walk_stall_eco.rst`). The
-sign-off command gives **SIGNOFF PASS** for both: for the ECO's layout with
-`signoff/mesolite_spr_walk_stall.toml` (29 checks passed, frozen and goals
-among them) and for release 1.1's layout with `signoff/mesolite_spr.toml`
-(28 checks passed). Both runs were made on one build folder that started
-empty, by hand in the order of `make signoff`, with the release 1.2 layout
-built from commit f550101's files. That build's release 1.1 layout repeats
-the layout of commit 7f141c4: its GDS, LEF, netlist, timing views,
-constraints and chain order have the published checksums. On a clean clone
-with an empty build folder and the lock beside it, `make eco THREADS=8`
-(commit b948a9f, 18.5 minutes) repeated all twelve release 1.2 view
-checksums, and the ECO's sign-off with `--record` and `make own-checks-eco`
-on that build (commit 6f2085c, documentation changes only, 64 minutes) gave
-the same SIGNOFF PASS, figures and own-check results. `make signoff` as one
-command was not run on a clean clone for release 1.2.
-Every own check passes on both layouts except the clock tree check, which
-misses the specification's span, insertion and macro-lead budgets, so the
-block is not yet signed off in full. `signoff/pending` lists every open item
-with its figure.
+The main line builds one design: release 1.2's function (the walk-stall
+report) from synthesis, since the walk-stall patch is folded into `rtl/`,
+`tb/`, `design.json` and `tests/walk_gap/`. The testbench is now locked at
+that bench. Release 1.3, which keeps this function and replaces the clock
+tree with a distribution drawn from the floorplan, is in progress and not
+yet signed off; until it publishes its view checksums, `make check-views`
+fails on the main line.
+
+Releases 1.1 and 1.2 (`doc/release.rst`) are built from commit 971f8df,
+where `make signoff` rebuilds both, release 1.2 as a functional ECO on
+release 1.1's routed database. They were signed off with only the limits
+file locked, so re-running their sign-off needs the lock of that day (the
+limits file alone, without the bench lock of the main line). `make signoff
+THREADS=8 SIGNOFF_JOBS=8` as one command on a clean clone of 971f8df
+(build/ an empty link, that day's lock beside it, 2 h 17 min) gave **SIGNOFF
+PASS** for both configurations: release 1.1 with 28 checks passed and the
+walk-stall ECO with 29. Its view check passed on both layouts, so every
+published checksum repeats. The own scan-shift, four-state, SLVT, outline,
+floorplan and walk-gap checks passed, and the clock tree check failed on both
+with the figures below, so make exited non-zero for that reason alone and
+neither release is signed off in full. `signoff/pending` lists every open
+item with its figure.
 
 | Target | Specification | Release 1.1 (7f141c4) | Release 1.2 (f550101) | Run |
 |---|---|---|---|---|
@@ -63,18 +65,18 @@ with its figure.
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
 
-Closed: the specification and interface (`doc/`), the review table
-(`doc/design_review.rst`, with the closure rows F1 to F6 and the ECO's rows
-E1 to E8), two Murphi models (`make model`), the reference model and the
-bench (eleven runs for release 1.1, twelve with `hot_bank` for release 1.2)
-with 100% line and branch coverage and the mutant bars met, RTL freeze
-(commit 294aa6e) with the release 1.2 change as a patch in `eco/`, the flow
-to GDS with a scripted two-round ECO that extracts as sign-off does, the
-walk-stall ECO on the routed database (`make eco`) with its netlist patch,
-equivalence before placement, frozen check and cell goal, setup and hold at
-every corner in both modes, the hand-off views at SS, TT and FF held to
-their published checksums (`make check-views`), and the own scan-shift,
-four-state, SLVT, outline, floorplan and walk-gap checks.
+Closed for releases 1.1 and 1.2: the specification and interface
+(`doc/`), the review table (`doc/design_review.rst`, with the closure rows
+F1 to F6 and the ECO's rows E1 to E8), two Murphi models (`make model`), the
+reference model and the bench (eleven runs for release 1.1, twelve with
+`hot_bank` for release 1.2) with 100% line and branch coverage and the
+mutant bars met, RTL freeze (commit 294aa6e), the flow to GDS with a
+scripted two-round ECO that extracts as sign-off does, the walk-stall ECO on
+the routed database with its netlist patch, equivalence before placement,
+frozen check and cell goal, setup and hold at every corner in both modes,
+the hand-off views at SS, TT and FF held to their published checksums, and
+the own scan-shift, four-state, SLVT, outline, floorplan and walk-gap
+checks.
 
 Open, each with its record:
 
@@ -111,9 +113,10 @@ Open, each with its record:
   clock nets, and its mutant draw left two survivors in release 1.1 logic
   without a new test (`runs/walk_stall_eco.rst`).
 
-Release 1.2 (`doc/release.rst`) is built from commit f550101 and release 1.1
-from commit 7f141c4. The notes give the views' checksums, the changes and
-what the chip top must still do.
+The release notes give the views' checksums of releases 1.1 and 1.2, the
+changes and what the chip top must still do. Their figures come from
+commits 7f141c4 (release 1.1) and f550101 (release 1.2, ECO files), both
+rebuilt by commit 971f8df.
 
 ## Use
 
@@ -122,14 +125,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks for release 1.1 and for the release 1.2 ECO, the flow through
-detailed placement with its constraint, macro and
+checks, the flow through detailed placement with its constraint, macro and
 supply checks, the floorplan check, equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF. Other targets: `make
-place`, `make final`, `make handoff`, `make check-views`, `make model`
-(outside CI), `make eco`, which builds release 1.2 on release 1.1's routed
-database, and `make signoff`, which rebuilds both from synthesis, runs the
-sign-off command with `--record` on each and then their own checks.
+place`, `make final`, `make handoff`, `make check-views`, `make walk-gap`,
+`make model` (outside CI), and `make signoff`, which rebuilds the design
+from synthesis, runs the sign-off command with `--record` and then the own
+checks.
 
 `build/` is where everything is built; make it a link to a scratch folder
 before the first run. The flow reads the ASAP7 platform from the installed
@@ -149,14 +151,13 @@ pictures, and KLayout merges the GDS.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | reference model, testbench and the macro and clock-gate models |
-| `tests/` | own test inputs (`cases/`), scan-shift and four-state benches, bad inputs for the view check |
+| `tb/` | reference model, testbench and the macro and clock-gate models (locked) |
+| `tests/` | own test inputs (`cases/`), scan-shift, four-state and walk-gap benches, bad inputs for the view check |
 | `model/` | Murphi models |
 | `constraints/` | SDC for `func` and `shift`, and for the hand-off views |
 | `flow/` | one layout script per stage, settings by stage |
-| `eco/` | the release 1.2 ECO: its source patch, netlist patch, layout stages and make rules |
 | `scripts/` | own checks (floorplan, outline, SLVT share, clock tree, scan chains, hand-off views) |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits and open items |
+| `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | tool command lines, synthesis script, hooks, tool notes |
