@@ -16,7 +16,7 @@ xcheck-netlist:
 	bash tools/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_DIR)/xcheck_netlist $(XCHECK_SOURCE)
 
 # WALK GAP
-# The longest run without a walk advance in the two workload runs of the ECO's RTL, from a
+# The longest run without a walk advance in the two workload runs of the RTL, from a
 # monitor bound into the top level. The check must also fail on hot_bank, whose walks stall
 # while its bench passes.
 WALK_GAP_SOURCE ?= .
