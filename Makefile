@@ -82,6 +82,7 @@ SECTION_4_3_hold_repair = HOLD REPAIR
 SECTION_5_1_global_route = GLOBAL ROUTING
 SECTION_5_2_detail_route = DETAILED ROUTING
 SECTION_6_0_eco = ECO
+SECTION_6_1_vt_recovery = VT RECOVERY
 SECTION_6_1_finish = FINISH
 SECTION_6_2_handoff = HANDOFF
 
@@ -105,6 +106,7 @@ $(BUILD)/$(1).odb: $(call stamp,flow/$(1).tcl flow/open_design.tcl $(CONSTRAINTS
 endef
 
 CORNERS = slow fast
+TRUNK_HOOK = $(wildcard $(HOOK_DIR)/trunk_routing.tcl)
 TWO_CORNERS = CORNERS="$(CORNERS)"
 BEHIND_TREE = $(TWO_CORNERS) CLOCK_TREE=1
 
@@ -118,13 +120,14 @@ $(eval $(call layout_stage,3_1_global_place,2_6_scan_swap.odb,flow/bank_regions.
 $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb,flow/legalize.tcl))
 $(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb,flow/legalize.tcl))
-$(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl,$(TWO_CORNERS)))
+$(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl $(TRUNK_HOOK),$(TWO_CORNERS)))
 $(eval $(call layout_stage,4_2_scan_restitch,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,4_3_hold_repair,4_2_scan_restitch.odb,flow/legalize.tcl flow/scan_links.tcl,$(BEHIND_TREE)))
-$(eval $(call layout_stage,5_1_global_route,4_3_hold_repair.odb,flow/legalize.tcl,$(BEHIND_TREE)))
-$(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,,$(BEHIND_TREE)))
+$(eval $(call layout_stage,5_1_global_route,4_3_hold_repair.odb,flow/legalize.tcl $(TRUNK_HOOK),$(BEHIND_TREE)))
+$(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,$(TRUNK_HOOK),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl flow/scan_links.tcl $(EXTRACTION),$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_1_finish,6_0_eco.odb,,$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_1_vt_recovery,6_0_eco.odb,$(EXTRACTION),$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_1_finish,6_1_vt_recovery.odb,,$(BEHIND_TREE)))
 
 # REPORTS
 $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/open_design.tcl $(CONSTRAINTS) $(BUILD)/3_4_detail_place.odb $(wildcard $(HOOK_DIR)/3_5_timing_report.tcl)) $(STAMPS)/settings/3_5_timing_report.sha
@@ -132,7 +135,7 @@ $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/ope
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
 # Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
-ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_hold_repair 5_1_global_route 5_2_detail_route 6_0_eco 6_1_finish
+ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_hold_repair 5_1_global_route 5_2_detail_route 6_0_eco 6_1_vt_recovery 6_1_finish
 ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
 route-report: $(ROUTE_REPORTS)
 
@@ -287,12 +290,24 @@ signoff: final handoff
 
 # Clock budgets at SS and FF from the specification's clocking section: skew, insertion and the
 # macros' lead with its tap tolerance
-CLOCK_LIMITS_slow = CLOCK_MAX_SKEW_PS=50 CLOCK_MAX_INSERTION_PS=450 CLOCK_OFFSET_MIN_PS=40 CLOCK_OFFSET_MAX_PS=60
-CLOCK_LIMITS_fast = CLOCK_MAX_SKEW_PS=30 CLOCK_MAX_INSERTION_PS=270 CLOCK_OFFSET_MIN_PS=24 CLOCK_OFFSET_MAX_PS=36
+CLOCK_LIMITS_slow = CLOCK_MAX_SKEW_PS=50 CLOCK_MAX_INSERTION_PS=450 CLOCK_OFFSET_MIN_PS=48 CLOCK_OFFSET_MAX_PS=60
+CLOCK_LIMITS_fast = CLOCK_MAX_SKEW_PS=30 CLOCK_MAX_INSERTION_PS=270 CLOCK_OFFSET_MIN_PS=28 CLOCK_OFFSET_MAX_PS=36
 CLOCK_LIBERTY_slow = $(SYNTH_LIBERTY)
 CLOCK_LIBERTY_fast = $(FAST_LIBERTY)
 clock_check = CLOCK_CORNER=$(1) CLOCK_DEF=$(BUILD)/6_final.def CLOCK_LEFS="$(LEF_FILES)" CLOCK_LIBS="$(CLOCK_LIBERTY_$(1)) $(MACRO_LIBERTY)" \
   CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(BUILD)/6_1_finish_report.spef $(CLOCK_LIMITS_$(1)) timeout 900 $(CHECKER) scripts/clock_tree.tcl
+
+# The same check at global routing, on the router's estimate, judges a tree before detailed routing.
+clock_check_route = CLOCK_CORNER=$(1) CLOCK_ODB=$(BUILD)/5_1_global_route.odb CLOCK_PARASITICS=global_route \
+  CLOCK_LIBS="$(CLOCK_LIBERTY_$(1)) $(MACRO_LIBERTY)" CLOCK_SDC=constraints/func.sdc $(CLOCK_LIMITS_$(1)) \
+  timeout 900 $(LAYOUT) scripts/clock_tree.tcl
+
+.PHONY: clock-check-route
+clock-check-route: $(BUILD)/5_1_global_route.odb
+	@status=0; \
+	$(call clock_check_route,slow) > $(REPORT_DIR)/clock_check_route_slow.txt 2>&1 || status=1; \
+	$(call clock_check_route,fast) > $(REPORT_DIR)/clock_check_route_fast.txt 2>&1 || status=1; \
+	grep -h "^FIGURE\|clock_tree:" $(REPORT_DIR)/clock_check_route_slow.txt $(REPORT_DIR)/clock_check_route_fast.txt; exit $$status
 
 own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	@mkdir -p $(REPORT_DIR)
@@ -310,6 +325,54 @@ own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	$(MAKE) --no-print-directory walk-gap-bad >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-views >> $(OWN_LOG) 2>&1 || status=1; \
 	grep -h "^FIGURE\|FAIL\|walk-gap-bad" $(OWN_LOG); exit $$status
+
+# CLOCK LEVELS
+# Insertion of every register and macro clock pin by tree level at SS and FF, on the parasitics of
+# the own clock check. CLOCK_LEVEL_PRESET names the level classes: builder for a tree that the
+# builder made from the pin, drawn for the drawn trunk. Another layout is given by
+# CLOCK_LEVELS_DEF and CLOCK_LEVELS_SPEF with CLOCK_LEVELS_INPUTS empty.
+CLOCK_LEVEL_PRESET ?= drawn
+CLOCK_LEVELS_DEF ?= $(BUILD)/6_final.def
+CLOCK_LEVELS_SPEF ?= $(BUILD)/6_1_finish_report.spef
+CLOCK_LEVELS_INPUTS ?= $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
+clock_levels = CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCK_LEVELS_DEF) CLOCK_LEFS="$(LEF_FILES)" CLOCK_LIBS="$(CLOCK_LIBERTY_$(1)) $(MACRO_LIBERTY)" \
+  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(or $(CLOCK_LEVELS_SPEF_$(1)),$(CLOCK_LEVELS_SPEF)) CLOCK_LEVEL_PRESET=$(CLOCK_LEVEL_PRESET) \
+  CLOCK_LEVELS_OUT=$(REPORT_DIR)/clock_levels_$(1).txt timeout 900 $(CHECKER) scripts/clock_levels.tcl
+
+clock-levels: $(CLOCK_LEVELS_INPUTS)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@status=0; \
+	for corner in $(CORNERS); do rm -f $(REPORT_DIR)/clock_levels_$$corner.txt; done; \
+	$(call clock_levels,slow) > $(LOG_DIR)/clock_levels_slow.log 2>&1 || status=1; \
+	$(call clock_levels,fast) > $(LOG_DIR)/clock_levels_fast.log 2>&1 || status=1; \
+	for corner in $(CORNERS); do \
+	  if [ -s $(REPORT_DIR)/clock_levels_$$corner.txt ]; then grep -h "^clock_levels:\|clock pins:" $(REPORT_DIR)/clock_levels_$$corner.txt; \
+	  else echo "clock_levels: FAIL, no report at $$corner"; tail -5 $(LOG_DIR)/clock_levels_$$corner.log; fi; \
+	done; exit $$status
+
+# TRUNK RULE
+# Every routed entry of the nets that carry the trunk rule must use the rule, but for pin stubs:
+# a connected piece of TAPER wiring that touches exactly one pin of its net and has at most
+# TRUNK_STUB_UM of wire. The rule's name is the flow's own (trunk_rule in flow/settings.tcl).
+TRUNK_RULE = $(or $(shell awk '$$1 == "set" && $$2 == "trunk_rule" { print $$3 }' flow/settings.tcl),clock_trunk)
+TRUNK_STUB_UM ?= 2
+TRUNK_RULE_DEF ?= $(BUILD)/6_final.def
+TRUNK_RULE_INPUTS ?= $(BUILD)/6_1_finish.odb
+trunk_rule = python3 scripts/trunk_rule.py $(1) --lef $(LEF_FILES) --rule $(TRUNK_RULE) --stub-um $(TRUNK_STUB_UM)
+
+trunk-rule: $(TRUNK_RULE_INPUTS)
+	$(call trunk_rule,$(TRUNK_RULE_DEF))
+
+# The check must pass on the hand-made excerpt with one short stub and fail on the one with a
+# long TAPER segment.
+trunk-rule-bad:
+	@$(call trunk_rule,tests/cases/trunk_rule_good.def) > /dev/null || \
+	  { echo "trunk-rule-bad: FAIL, the check does not pass tests/cases/trunk_rule_good.def"; exit 1; }
+	@status=0; $(call trunk_rule,tests/cases/trunk_rule_bad.def) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "trunk-rule-bad: the check failed on tests/cases/trunk_rule_bad.def, as it must"; \
+	  else echo "trunk-rule-bad: FAIL, exit $$status on tests/cases/trunk_rule_bad.def where 1 was expected"; exit 1; fi
+
+.PHONY: clock-levels trunk-rule trunk-rule-bad
 
 # README PICTURE
 # doc/images/layout.png is generated by this target and committed with flow/floorplan_picture.tcl:

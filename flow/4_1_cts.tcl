@@ -50,40 +50,6 @@ proc pair_arrival {pair} {
   expr {([pin_arrival [lindex $pair 0]] + [pin_arrival [lindex $pair 1]]) / 2}
 }
 
-# Tree nets that drive only other tree cells get double width and spacing.
-proc apply_trunk_rule {} {
-  global clock_net trunk_rule
-  set nets [list $clock_net]
-  set trunks 0
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      set loads 0
-      set tree_cells 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-        incr tree_cells
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-      # Delay buffers of the balance drive one cell next to them and need no rule.
-      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
-      if {$loads > 0 && $loads == $tree_cells && ![string match clkbal_* $driver]} {
-        assign_ndr -ndr $trunk_rule -net [$net getName]
-        incr trunks
-      }
-    }
-    set nets $next
-  }
-  puts "trunk nets with $trunk_rule: $trunks"
-}
-
 # Placement estimates put the tree's upper nets, which are long and carry many loads, 20 to 55 ps
 # earlier than global routing does, so the tree is judged on routed estimates.
 proc clock_wires {} {
@@ -151,7 +117,7 @@ foreach gate $gates {
     set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 2}]] / double([llength $members]))}]
     # Each copy drives its part straight away, so it is sized by its load.
     set size [expr {[llength $members] <= 8 ? "x2" : ([llength $members] <= 24 ? "x4" : "x8DC")}]
-    set master [[ord::get_db] findMaster [regsub {^ICGx[0-9a-zA-Z]+_} [[$gate getMaster] getName] "ICG${size}_"]]
+    set master [[ord::get_db] findMaster "ICG${size}_ASAP7_75t_$clock_gate_vt"]
     if {$master eq "NULL"} {
       error "no clock gate of size $size for [$gate getName]"
     }
@@ -180,9 +146,145 @@ puts "clock gates: [llength $gates], clones added: $clones"
 global_connect
 legalize
 
+# CLOCK DISTRIBUTION
+# A drawn trunk carries the clock from the pin to one tap in each row channel, in the spine and in
+# the front-end strip, and the tree builder builds only below the taps. The root buffer stands at
+# the pin and drives one line up the south member table's channel to the centre of the spine.
+# There each half of the spine has its own line to its middle column, which drives one line to
+# each column of the half, and each column drives one line to each of its taps in the north
+# channel, the spine and the south channel. The wide trunk wires need no repeaters over these
+# lengths (the specification's clocking section).
+proc box_centre {box} {
+  global dbu
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc trunk_buffer {name master location input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lassign $location x y
+  set master_object [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu) - [$master_object getWidth] / 2}] [expr {round($y * $dbu) - [$master_object getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set core [$block getCoreArea]
+set strip_end [expr {double([$core xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_end [expr {min($strip_end, double([[$inst getBBox] xMin]) / $dbu)}]
+  }
+}
+set strip_end [expr {$strip_end - $macro_halo}]
+
+# Columns from the bank regions, the spine between the two rows of regions
+set spine_bottom 0.0
+set spine_top [expr {double([$core yMax]) / $dbu}]
+set columns {}
+foreach north $north_row south $south_row {
+  set north_box [lindex [[$block findRegion $north] getBoundaries] 0]
+  set south_box [lindex [[$block findRegion $south] getBoundaries] 0]
+  set spine_bottom [expr {max($spine_bottom, double([$south_box yMax]) / $dbu)}]
+  set spine_top [expr {min($spine_top, double([$north_box yMin]) / $dbu)}]
+  lappend columns [list $north $south [lindex [box_centre $north_box] 0] [lindex [box_centre $north_box] 1] [lindex [box_centre $south_box] 1]]
+}
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+set row_north [tcl::mathfunc::max {*}[lmap column $columns {lindex $column 3}]]
+set row_south [tcl::mathfunc::min {*}[lmap column $columns {lindex $column 4}]]
+set strip_x [expr {(double([$core xMin]) / $dbu + $strip_end) / 2}]
+set columns [linsert $columns 0 [list strip_north strip_south $strip_x $row_north $row_south]]
+
+# Sinks: clock gates and the registers that no gate clocks
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+
+# Root and centre
+# The halves of the spine take three columns each, and the centre stands midway between their
+# middle columns, so that both lines from the centre are of one length.
+set columns [lsort -real -index 2 $columns]
+set halves [dict create west [lrange $columns 0 2] east [lrange $columns 3 end]]
+set half_x [dict create]
+dict for {half half_columns} $halves {
+  dict set half_x $half [lindex $half_columns 1 2]
+}
+set centre_x [expr {([dict get $half_x west] + [dict get $half_x east]) / 2}]
+set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {double([$core yMin]) / $dbu + $row_height}]
+set root_net [trunk_buffer clock_root $trunk_root_buffer [list $pin_x $pin_y] $clock_net]
+set trunk_nets [list $root_net]
+
+# Lines
+# Every line of the trunk has a driver of its own, so that the lines of one level can be routed to
+# one length: the two lines from the centre, the six column lines and the eighteen tap lines.
+set taps {}
+dict for {half half_columns} $halves {
+  set line_net [trunk_buffer clock_centre_$half $trunk_node_buffer [list $centre_x [expr {$spine_y + $row_height}]] $root_net]
+  lappend trunk_nets $line_net
+  foreach column $half_columns {
+    lassign $column north south x north_y south_y
+    set name [string map {strip_north strip} $north]
+    set column_net [trunk_buffer clock_half_$name $trunk_root_buffer [list [dict get $half_x $half] [expr {$spine_y + 2 * $row_height}]] $line_net]
+    lappend trunk_nets $column_net
+    foreach tap_name [list $north spine_$name $south] y [list $north_y [expr {$spine_y - $row_height}] $south_y] {
+      set tap_line [trunk_buffer clock_node_$tap_name $trunk_node_buffer [list $x $spine_y] $column_net]
+      lappend trunk_nets $tap_line
+      set tap_net [trunk_buffer clock_tap_$tap_name $trunk_tap_buffer [list $x $y] $tap_line]
+      lappend taps [list $tap_net $x $y]
+    }
+  }
+}
+puts "trunk: root at [format %.1f $pin_x] um, centre at [format "%.1f %.1f" $centre_x $spine_y] um, [llength $columns] columns, [llength $taps] taps"
+
+# TRUNK RULE
+# The drawn trunk gets a width from the layers' width tables, and is kept on the upper layers.
+create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+if {[info commands trunk_routing] ne ""} {
+  trunk_routing
+}
+
+# Each sink moves to its nearest tap.
+set tap_loads [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  set sink_x [expr {double($sink_x) / $dbu}]
+  set sink_y [expr {double($sink_y) / $dbu}]
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set distance [expr {abs($sink_x - $tap_x) + abs($sink_y - $tap_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap_net
+      set nearest_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  dict incr tap_loads [$nearest getName]
+}
+dict for {name loads} $tap_loads {
+  puts "tap $name: $loads sinks"
+}
+legalize
+
 # REGISTER TREE
-# The tree builder balances the branches behind the gates against the free ones itself.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# One subtree for each tap. The builder keeps the trunk above the taps as it is, and leaves the
+# copies of the clock gates driving their registers straight, which it counts when it balances
+# the gates against the free registers.
+set tree_nets [lmap tap $taps {[lindex $tap 0] getName}]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr none
 
 # LEAF PLACEMENT
@@ -217,8 +319,6 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their loads: $moved"
 legalize
-create_ndr -name $trunk_rule -width $trunk_scale -spacing $trunk_scale
-apply_trunk_rule
 
 # LATENCY BALANCE
 # The tree builder leaves the register arrivals about 100 ps apart, the branches behind clock gates
@@ -286,33 +386,6 @@ proc balance_branch {net target} {
   }
 }
 
-set balance_count 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  clock_wires
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      lappend arrivals [pin_arrival $clock_pin]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  if {$round == 0} {
-    set target [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
-  }
-  puts [format "balance round %d: registers %.1f to %.1f ps, target %.1f ps" $round \
-    [lindex $arrivals 0] [lindex $arrivals end] $target]
-  set spans [dict create]
-  set before $balance_count
-  balance_branch $clock_net $target
-  puts "balance round $round: [expr {$balance_count - $before}] buffers"
-  if {$balance_count == $before} break
-  legalize
-}
-clock_wires
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -322,12 +395,54 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# Register arrivals below a tree net
+proc arrivals_below {net} {
+  lassign [tree_loads $net] branches registers
+  set arrivals [lmap iterm $registers {pin_arrival $iterm}]
+  foreach branch $branches {
+    lappend arrivals {*}[arrivals_below [lindex $branch 2]]
+  }
+  return $arrivals
+}
+
+# The target counts from each tap, so that the balance acts only within and between the taps'
+# subtrees. The trunk above the taps is matched by its drawing, and the router's estimate of its
+# wide wires is far from their extraction.
+set tap_nets [lmap tap $taps {lindex $tap 0}]
+set balance_count 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  clock_wires
+  set relative {}
+  set starts [dict create]
+  foreach net $tap_nets {
+    set start [pin_arrival [[net_driver $net] findITerm Y]]
+    dict set starts $net $start
+    foreach arrival [arrivals_below $net] {
+      lappend relative [expr {$arrival - $start}]
+    }
+  }
+  set relative [lsort -real $relative]
+  if {$round == 0} {
+    set target [lindex $relative [expr {int($balance_quantile * ([llength $relative] - 1))}]]
+  }
+  puts [format "balance round %d: registers %.1f to %.1f ps after their tap, target %.1f ps" $round \
+    [lindex $relative 0] [lindex $relative end] $target]
+  set spans [dict create]
+  set before $balance_count
+  dict for {net start} $starts {
+    balance_branch $net [expr {$start + $target}]
+  }
+  puts "balance round $round: [expr {$balance_count - $before}] buffers"
+  if {$balance_count == $before} break
+  legalize
+}
+clock_wires
+
+
 # MACRO TAPS
-# Each macro pair hangs on one buffer between its two clock pins. The buffer's input moves along the
-# tree path above the channel register nearest the pins until the pins arrive close to the channel
-# registers' mean arrival less the lead. The routed estimate reads the tap's branch wire, which
-# a pick by the tap's own arrival misses by up to 100 ps.
-set taps [open $reports/4_1_sram_taps.txt w]
+# Each macro pair hangs on one buffer between its two clock pins, driven from its region's trunk
+# tap, and arrives at the channel registers' mean arrival less the lead.
+set tap_report [open $reports/4_1_sram_taps.txt w]
 global_route -start_incremental
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -371,71 +486,33 @@ foreach region [$block getRegions] {
   }
   set goal [expr {$total / $count - $sram_clock_lead}]
 
-  # Path from the leaf up to the root buffer, without inverted nets. A tap's wire down to the macros
-  # would slow a net of the balance's small delay buffers for all its registers, so those are left out.
-  set path {}
+  # The pair hangs on the tap of the channel register nearest its pins, ahead of that tap's
+  # subtree, and delay buffers bring it to its goal.
+  set tap_net ""
   foreach entry [tree_ancestors [$nearest getNet]] {
-    lassign $entry net inverted gated
-    set driver [net_driver $net]
-    if {!$inverted && !$gated && $driver ne "NULL" && ![string match clkbal_* [$driver getName]]} {
-      lappend path $net
+    set driver [net_driver [lindex $entry 0]]
+    if {$driver ne "NULL" && [string match clock_tap_* [$driver getName]]} {
+      set tap_net [lindex $entry 0]
+      break
     }
   }
-
-  # First pick by the tap's own arrival
-  set level 0
-  set best_error ""
-  for {set index 0} {$index < [llength $path]} {incr index} {
-    foreach iterm [[lindex $path $index] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set error [expr {abs([pin_arrival $iterm] + $sram_buffer_delay - $goal)}]
-        if {$best_error eq "" || $error < $best_error} {
-          set level $index
-          set best_error $error
-        }
-      }
-    }
+  if {$tap_net eq ""} {
+    error "no trunk tap above [[$nearest getInst] getName]"
   }
-
   set load_pins {}
   foreach iterm $pair {
-    $iterm connect [lindex $path $level]
+    $iterm connect $tap_net
     lappend load_pins [timing_pin $iterm]
   }
   set name [$region getName]_sram_clock
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -buffer_name $name -net_name $name \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set tap [net_driver [[lindex $pair 0] getNet]]
-  set buffer_input [$tap findITerm A]
-
-  # Move the tap up or down the path until the pins arrive within the tolerance. A level is worth
-  # 40 to 60 ps, so a pin that stays late moves up as long as it lands no more than two tolerances
-  # early, because a late macro clock costs hold buffers on every macro input.
-  set error [expr {[pair_arrival $pair] - $goal}]
-  while {abs($error) > $sram_tap_tolerance} {
-    set next [expr {$error > 0 ? $level + 1 : $level - 1}]
-    if {$next < 0 || $next >= [llength $path]} break
-    $buffer_input disconnect
-    $buffer_input connect [lindex $path $next]
-    set next_error [expr {[pair_arrival $pair] - $goal}]
-    set better [expr {abs($next_error) < abs($error)}]
-    if {$error > 0 && $next_error >= -2 * $sram_tap_tolerance} {
-      set better 1
-    }
-    if {!$better || ($error < 0 && $next_error > $sram_tap_tolerance)} {
-      $buffer_input disconnect
-      $buffer_input connect [lindex $path $level]
-      break
-    }
-    set level $next
-    set error $next_error
-    if {$error < 0} break
-  }
+  set buffer_input [[net_driver [[lindex $pair 0] getNet]] findITerm A]
 
   # A pin still early by more than the tolerance gets delay buffers in front of the tap.
   set error [expr {[pair_arrival $pair] - $goal}]
   set added 0
-  while {$error < -$sram_tap_tolerance && $added < $balance_max_steps} {
+  while {$error < -$sram_tap_tolerance && $added < 2 * $balance_max_steps} {
     incr balance_count
     incr added
     lassign [[$buffer_input getInst] getLocation] tap_x tap_y
@@ -444,8 +521,8 @@ foreach region [$block getRegions] {
     set error [expr {[pair_arrival $pair] - $goal}]
   }
   set arrival [pair_arrival $pair]
-  puts $taps [format "%-8s registers %4d  goal %.1f  macro clock %.1f  tap %s (level %d of %d, %d delay buffers)" \
-    [$region getName] $count $goal $arrival [[lindex $path $level] getName] $level [llength $path] $added]
+  puts $tap_report [format "%-8s registers %4d  goal %.1f  macro clock %.1f  tap %s (%d delay buffers)" \
+    [$region getName] $count $goal $arrival [$tap_net getName] $added]
 }
 legalize
 global_route -end_incremental
@@ -460,7 +537,7 @@ read_sdc constraints/$mode.sdc
 # cells are left as they are from here on.
 set tree_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf_|clkbal_|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]] ||
+  if {[regexp {^(clkbuf_|clkbal_|clkload|clock_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]] ||
       [string match *_sram_clock* [$inst getName]]} {
     $inst setDoNotTouch 1
     incr tree_cells
@@ -470,9 +547,19 @@ puts "tree cells kept: $tree_cells"
 
 # TAP CHECK
 foreach iterm $sram_pins {
-  puts $taps [format "%-60s clk %.1f" [[$iterm getInst] getName] [pin_arrival $iterm]]
+  puts $tap_report [format "%-60s clk %.1f" [[$iterm getInst] getName] [pin_arrival $iterm]]
 }
-close $taps
+close $tap_report
+
+# TRUNK ARRIVALS
+set trunk_report [open $reports/4_1_trunk.txt w]
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  puts $trunk_report [format "%-28s %-22s %7.1f %7.1f  %4d loads" [$inst getName] [[$inst getMaster] getName] \
+    [pin_arrival [$inst findITerm A]] [pin_arrival $output] [expr {[llength [[$output getNet] getITerms]] - 1}]]
+}
+close $trunk_report
 report_clock_latency -digits 1
 
 # SETUP REPAIR
@@ -484,9 +571,5 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-
-# TRUNK RULE
-# The rule goes on the tree nets that the balance and the taps added too.
-apply_trunk_rule
 
 write_db $build/4_1_cts.odb

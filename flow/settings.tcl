@@ -35,6 +35,9 @@ set macro_halo 2.0            ;# rows kept clear around every macro
 # PINS
 set west_ports {req_valid req_data* req_credit rsp_valid rsp_data*}
 set south_ports {clk rst_n evt_valid evt_ready evt_data* scan_en scan_in* scan_out*}
+set clock_port clk
+set clock_pin_slot table1      ;# the clock enters below this pair's channel, in its macro-free pocket
+set clock_pin_span 4.0         ;# width of the clock pin's region, centred on the channel
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_clearance 3.0
@@ -105,20 +108,29 @@ set clock_leaf_reach 20.0      ;# leaf buffer to the middle of its loads, in um
 set clock_gate_reach 40.0      ;# largest span of the registers behind one clock gate, in um
 set clock_gate_sinks 64        ;# most registers behind one clock gate
 set clock_gate_min_sinks 4     ;# fewest registers behind a copy of a clock gate
+set clock_gate_vt SL           ;# copies drive their registers straight, like the tree's leaves
 set balance_buffer BUFx2_ASAP7_75t_SL
 set balance_step 21.0          ;# median slow-corner delay that one such buffer adds
 set balance_quantile 0.99      ;# share of the registers at or before the target arrival
 set balance_max_steps 3        ;# buffers in front of one cell in one round
 set balance_rounds 4
+
+# Drawn trunk. The widths are the second entries of the layers' width tables, since the kit's rules
+# forbid an even multiple of the minimum width, and the spacing is the wide-metal spacing, at
+# least twice each layer's minimum.
+set trunk_root_buffer BUFx24_ASAP7_75t_L   ;# root and half nodes
+set trunk_node_buffer BUFx16f_ASAP7_75t_L  ;# repeaters, centre and column nodes
+set trunk_tap_buffer BUFx12f_ASAP7_75t_L
 set trunk_rule clock_trunk
-set trunk_scale *2             ;# width and spacing of the trunk against each layer's own
+set trunk_width {M4:M5 0.12 M6:M7 0.16}
+set trunk_spacing {M4:M7 0.072}
+set trunk_layers M6-M7
 
 # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
 set sram_clock_pin clk
-set sram_clock_lead 50.0         ;# at SS, about 30 ps at FF, from the macros' 50 ps hold
+set sram_clock_lead 54.0         ;# at SS, about 32 ps at FF, from the macros' 50 ps hold
 set sram_clock_buffer BUFx12_ASAP7_75t_L  ;# a BUFx4 gave the macro clock pins 88 ps at typical
-set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
-set sram_tap_tolerance 10.0
+set sram_tap_tolerance 6.0
 
 set hold_margin 10
 
@@ -142,6 +154,19 @@ set route_iterations 64
 # ECO
 set eco_setup_margin 5.0
 set eco_rounds 2
+
+# VT RECOVERY
+# SLVT cells with setup slack to spare are swapped for the LVT cell of the same outline. Every path
+# through a swapped cell keeps the ECO's setup margin, and hold at FF keeps the repair's margin.
+set recovery_from _ASAP7_75t_SL
+set recovery_to _ASAP7_75t_L
+set recovery_setup_margin $eco_setup_margin
+set recovery_hold_margin $hold_margin
+set recovery_keep_cells {clkbuf_* clkbal_* clkload* clock_* *_sram_clock*}
+set recovery_keep_masters {ICG*}
+set recovery_batch 500
+set recovery_rounds 8          ;# revert rounds in a batch before all its violators go back
+set recovery_passes 40         ;# a pass that keeps no swap ends them earlier
 
 # FINISH
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

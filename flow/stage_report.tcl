@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     dict incr classes taps
   } elseif {[$master getType] ne "CORE"} {
     dict incr classes fill
-  } elseif {[regexp {^(clkbuf_|clkbal_|clkload)} $name] || [string match *_sram_clock* $name] ||
+  } elseif {[regexp {^(clkbuf_|clkbal_|clkload|clock_)} $name] || [string match *_sram_clock* $name] ||
             [string match ICG* [$master getName]]} {
     dict incr classes tree
   } elseif {[string match hold* $name]} {

@@ -38,6 +38,7 @@ walk stall (leaf rule)   eco 1.2  ECO routed  -6.0     n/a        +11.4 FF   n/a
 walk stall (leaf margin) eco 1.2  sign-off    +1.9     0          +11.4      n/a      0     n/a
 release 1.2 flow         eco 1.2  ECO routed  +1.5     0          +11.4 FF   n/a      0     n/a
 release_signoff (1.2)    eco 1.2  sign-off    +1.8     0          +11.4      n/a      0     12,493 um2
+vt_recovery              eco 1.2  Vt recovery +2.0     0          +11.4 FF   n/a      n/a   12,490 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -52,7 +53,8 @@ tap runs), ``equivalence.rst`` (the provable CRC),
 1.2 netlist patch) and ``walk_stall_eco.rst`` (the release 1.2 layout and
 sign-off rows; RTL ``eco 1.2`` is release 1.1's RTL with
 ``eco/walk_stall.patch``, and the first three rows are the ECO's own runs
-before its final scan and clock-leaf rules). Figures of the sign-off rows are the
+before its final scan and clock-leaf rules). ``vt_recovery.rst`` has the Vt
+recovery stage on the routed release 1.2 database before fill. Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

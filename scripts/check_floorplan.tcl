@@ -205,9 +205,17 @@ foreach row [$block getRows] {
 verdict keep-outs $problems
 
 # PIN SIDES
+# The clock pin stands in the pocket below its member table's channel, and the other south pins
+# under the front-end strip.
 set strip_end [$core xMax]
+set pocket_west [$core xMax]
+set pocket_east [$core xMin]
 foreach macro $macros {
   set strip_end [expr {min($strip_end, [[$macro getBBox] xMin])}]
+  if {[regexp -- $table_pattern [$macro getName] -> index] && "table$index" eq $clock_pin_slot} {
+    set pocket_west [expr {min($pocket_west, [[$macro getBBox] xMax])}]
+    set pocket_east [expr {max($pocket_east, [[$macro getBBox] xMin])}]
+  }
 }
 set problems {}
 foreach bterm [$block getBTerms] {
@@ -223,6 +231,8 @@ foreach bterm [$block getBTerms] {
   if {[$box xMin] == [$die xMin]} {
     set side west
   } elseif {[$box yMin] == [$die yMin] && [$box xMax] <= $strip_end} {
+    set side south
+  } elseif {$name eq $clock_port && [$box yMin] == [$die yMin] && [$box xMin] >= $pocket_west && [$box xMax] <= $pocket_east} {
     set side south
   }
   set wanted other

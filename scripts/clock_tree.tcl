@@ -33,8 +33,13 @@ read_sdc [setting CLOCK_SDC required]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# A trial is judged at global routing on the router's own estimate, before any extraction.
 if {[setting CLOCK_SPEF ""] ne ""} {
   read_spef $::env(CLOCK_SPEF)
+} elseif {[setting CLOCK_PARASITICS ""] eq "global_route"} {
+  source [setting CLOCK_RC_TCL $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+  set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
+  estimate_parasitics -global_routing
 } else {
   source [setting CLOCK_RC_TCL $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
   estimate_parasitics -placement
