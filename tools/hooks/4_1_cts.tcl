@@ -1,0 +1,1 @@
+source tools/hooks/trunk_routing.tcl

@@ -1,0 +1,2 @@
+source tools/hooks/trunk_routing.tcl
+trunk_routing
