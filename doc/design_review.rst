@@ -354,3 +354,70 @@ that it touches. The ECO carries each fix.
      - The frozen check keeps the clock tree with the new flops under
        ``except``, and the cell goal is 775.
      - Frozen check and goals of the sign-off configuration of the ECO
+
+Clock distribution (release 1.3)
+--------------------------------
+
+The drawn clock distribution of release 1.3, the fold of the walk-stall
+change and the bench lock were reviewed once before design work, by reading
+the plan, the specification's clocking sections, the clock run records, the
+clock stage and the sign-off command's timing rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The trunk's double width on M6 and M7 is 64 nm, which is not in the
+       width table, and the kit's rules flag an even multiple of the minimum
+       width. The same rule in releases 1.1 and 1.2 never reached the wires:
+       all 13,203 entries of the 516 rule nets are TAPER.
+     - high
+     - Widths from the tables (0.12 um on M4 and M5, 0.16 um on M6 and M7)
+       with 0.072 um spacing, applied as the trunk is built. The final DEF is
+       read for TAPER trunk wiring.
+     - ``make trunk-rule`` (fails on release 1.2's DEF and on trial 5, which
+       has about 14 um of TAPER pieces beside 1,200 um on the rule, open);
+       ``make trunk-rule-bad``; sign-off drc and routing not yet run
+   * - C2
+     - Locking the patched bench makes release 1.2's ``make signoff`` fail
+       its lock check on a clone of 971f8df, and ECO rules left on the main
+       line would apply the patch twice.
+     - high
+     - The ECO's rules and configuration left the main line in the fold
+       commit. Releases 1.1 and 1.2 rebuild from 971f8df and their sign-off
+       needs the lock of their day, as the README and release notes say.
+       Release 1.2's clean-clone ``make signoff`` ran before the bench lock.
+     - CI on the fold commit (passed, 8 min at 4 threads); README and
+       release notes
+   * - C3
+     - Folding into ``rtl/`` and ``tb/`` alone drops the ``hot_bank`` run
+       and the walk-gap monitor.
+     - medium
+     - The whole patch was applied at the root with ``patch -p1``, and
+       ``tb/`` equals the locked bench.
+     - Sign-off lock and bench (12 runs) in CI; ``make walk-gap`` and
+       ``walk-gap-bad`` in ``make own-checks``
+   * - C4
+     - A lead band of 40 to 60 ps at SS admits 42 ps, about 24.8 ps at FF,
+       under the 28 ps that the macros' 50 ps hold needs.
+     - medium
+     - The band is set from FF, 28 to 36 ps at FF and 48 to 60 ps at SS,
+       aiming at 54 ps; each pair's buffer stands at its macros.
+     - Own clock check at both corners (trial 5: 52.8 ps at SS, 37.4 ps at
+       FF, just over the band, open); sign-off hold at FF not yet run
+   * - C5
+     - A 10% cut of power does not follow from the changes named, and zero
+       overflow has no change behind it.
+     - medium
+     - Goal of 123.5 mW with the Vt recovery added; each saving's share is
+       stated in the specification before the run. Overflow stays a pending
+       item with its cause.
+     - Sign-off power and goals of release 1.3 (not yet run); the Vt
+       recovery's own record; overflow 32 edges in trial 5
+

@@ -459,8 +459,8 @@ Figure                   SS         FF         Derivation
 ======================== ========== ========== ==================================
 Register skew ``S``      50 ps      30 ps      from hold at FF, below
 Insertion ``L``          450 ps     270 ps     from OCV on ``U``, below
-Macro clock lead         50 ps      30 ps      from the macros' hold, below
-Tap tolerance            10 ps      6 ps       a macro pair against its goal
+Macro clock lead         48-60 ps   28-36 ps   from the macros' hold, below
+Tap tolerance            6 ps       4 ps       a macro pair against its goal
 ======================== ========== ========== ==================================
 
 - Skew. At FF a link from one flop's output straight to the next flop has
@@ -482,8 +482,9 @@ Tap tolerance            10 ps      6 ps       a macro pair against its goal
   33 ps of clock to output and about 2 ps of wire at FF, so with 8 ps of
   uncertainty and about 5 ps of OCV on the tap's own branch the macro clock
   must arrive at least 50 + 8 + 5 - 35 = 28 ps before the channel
-  registers at FF, which is about 47 ps at SS. We place the tap 50 ps early
-  at SS. On the setup side the lead adds to the READ stage (240 ps of macro
+  registers at FF. The tree runs at 0.59 to 0.62 times its SS delays at FF,
+  so a lead of 48 ps at SS is the least that keeps 28 ps at FF, and 60 ps at
+  SS about 36 ps at FF. We aim at 54 ps at SS, within 6 ps. On the setup side the lead adds to the READ stage (240 ps of macro
   output and 30 ps of setup, with more than 500 ps to spare) and comes off
   the BANK stage's path into the macro (50 ps of clock to output and 50 ps
   of the macro's setup, also with more than 500 ps to spare), so setup sets
@@ -499,16 +500,74 @@ Clock tree
   clock. A gate that clocked a whole queue entry along the spine would
   otherwise see its clock about 200 ps before its registers, and its enable
   check would pay for that.
-- The tree builder builds the register tree and balances the branches behind
-  the gates against the free ones. The flow then balances the latest
-  register of every branch to a common target, a high quantile of the
-  arrivals, with delay buffers in front of the branch's driving cell, so a
-  gate keeps its own lead on its registers.
-- The macros' clock pins leave the tree while it is built and then hang on
-  one buffer for each pair, tapped from the path above the nearest channel
-  register at the lead above. A tap never hangs on a net of the balance's
-  small delay buffers, whose registers its wire of up to 120 um down to the
-  macros made the late end of the tree.
+- The clock pin stands on the south edge below the south member table's
+  channel, in the pocket under that table where no macro meets the die
+  edge, with a pin region of its own 4 um wide. The other south-edge ports
+  stay under the front-end strip.
+- A drawn trunk carries the clock from the pin to 18 taps: one in each north
+  and south channel, one in the spine at each column and three in the
+  front-end strip. A root buffer at the pin drives one line up the table's
+  channel to the spine. There two buffers drive one line each to the middle
+  column of their half of the spine, which has three columns. At that column
+  one buffer per column drives a line to the column, and there one buffer
+  per tap drives a line to its tap. Every line of one level has a driver of
+  its own, so the lines of a level are routed to one length (the two
+  centre lines of about 80 um, the six column lines of up to 53 um, and the
+  eighteen tap lines of up to 60 um). The centre stands midway between the
+  two middle columns, so both halves pass the same cells and wire lengths.
+  The positions come from the bank regions and the pin by query.
+- Drivers are LVT: BUFx24 for the root and the column lines, BUFx16f for the
+  centre and tap lines, BUFx12f for the taps. Five cells stand between the
+  pin and a tap. No repeater is needed: a 0.16 um M6 or M7 wire has about a
+  fifth of the minimum wire's 11.9 ohm/um and about 0.2 fF/um, so 80 um of
+  it adds about 2 ps of its own delay on a BUFx16f, while a repeater adds
+  about 30 ps of cell delay at SS. The extraction gave more than this
+  estimate (17 ps for the 107 um root line), so the lines are held to one
+  length per level instead of counted on as negligible.
+- The trunk nets carry the rule ``clock_trunk``: 0.12 um wide on M4 and M5
+  and 0.16 um on M6 and M7, the second entries of the layers' width tables,
+  with 0.072 um spacing, the wide-metal spacing and at least twice each
+  layer's minimum. The kit's rules forbid an even multiple of the minimum
+  width (M4.W.3 to M7.W.3). The trunk is routed on M6 and M7.
+  ``make trunk-rule`` reads the final DEF and counts the trunk's routed
+  entries by rule, and fails on TAPER wiring other than a pin stub.
+- Releases 1.1 and 1.2 gave twice the minimum width and spacing to every
+  tree net that drove only tree cells (516 nets). Those widths (48 and
+  64 nm) are not in the width tables, and every one of the 13,203 wire and
+  via entries of those nets in release 1.1's final DEF is TAPER, so the rule
+  never reached the wires and the tree was routed at default width and
+  spacing. Release 1.2's final DEF gives the same counts.
+- Each clock gate copy and each register that no gate clocks moves to the
+  nearest tap, and the tree builder builds one subtree for each tap. The
+  gate copies are SLVT and drive their registers straight, which the
+  builder counts when it balances the gates against the free registers.
+- The flow then balances the latest register of every branch below a tap to
+  a common target counted from the tap's own arrival, a high quantile of
+  those relative arrivals, with delay buffers in front of the branch's
+  driving cell. The target counts from the tap because the router's
+  estimate of the wide trunk wires is far from their extraction (68 ps for
+  the 107 um line of one trial, against 21 ps for the same line without the
+  rule), while the trunk above the taps is matched by its drawing.
+- The macros' clock pins leave the tree while it is built. Each pair then
+  hangs on one BUFx12 at its pins, driven from the trunk tap of its nearest
+  channel register ahead of the register subtree, with delay buffers in
+  front of it until the pair arrives at the channel registers' mean less
+  54 ps at SS, within 6 ps.
+- Budget at SS: pin to taps about 200 ps (five cells of 30 to 45 ps and the
+  wires), a tap's subtree with its gate about 130 ps, so an insertion of
+  about 330 to 370 ps at SS and 210 to 240 ps at FF. The five trunk cells
+  and their lines are the part that registers under different taps do not
+  share beyond the root, so OCV on the unshared part stays within the
+  setup cost above.
+- Power. Before the release 1.3 run we expect these savings at the
+  workload (sign-off's power is at TT): the balance buffers about 0.6 mW
+  (974 in release 1.2 at about 1.0 mW, some 400 left after the drawn
+  trunk), the hold buffers 0.1 to 0.3 mW (3,367 in release 1.2), and the
+  Vt recovery about 0.15 mW (0.9 mW of SS leakage on the release 1.2
+  database by hand, and TT leakage is about a seventh of SS). The drawn
+  trunk replaces about the same length of wire as the builder's upper
+  tree. Together this is about 1 mW against the 1.5 mW that the 123.5 mW
+  goal asks of release 1.2's 125.0 mW.
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.

@@ -39,6 +39,9 @@ walk stall (leaf margin) eco 1.2  sign-off    +1.9     0          +11.4      n/a
 release 1.2 flow         eco 1.2  ECO routed  +1.5     0          +11.4 FF   n/a      0     n/a
 release_signoff (1.2)    eco 1.2  sign-off    +1.8     0          +11.4      n/a      0     12,493 um2
 vt_recovery              eco 1.2  Vt recovery +2.0     0          +11.4 FF   n/a      n/a   12,490 um2
+clock (1.2 by level)     eco 1.2  sign-off    +1.8     0          +11.4 FF   36       0     n/a
+clock trial 4            2b5fda0  routed      -26.0    n/a        +10.9 FF   n/a      n/a   12,794 um2
+clock trial 5            2b5fda0  routed      -62.1    n/a        +10.7 FF   32       n/a   n/a
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -54,7 +57,10 @@ tap runs), ``equivalence.rst`` (the provable CRC),
 sign-off rows; RTL ``eco 1.2`` is release 1.1's RTL with
 ``eco/walk_stall.patch``, and the first three rows are the ECO's own runs
 before its final scan and clock-leaf rules). ``vt_recovery.rst`` has the Vt
-recovery stage on the routed release 1.2 database before fill. Figures of the sign-off rows are the
+recovery stage on the routed release 1.2 database before fill, and
+``clock_distribution.rst`` the release 1.2 tree by level and the trials of
+the drawn trunk (RTL 2b5fda0 is the folded walk-stall function; trial 5's
+scripts are those of commit 985b5ee). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

@@ -22,11 +22,18 @@ is `doc/images/layout.png` (`make readme-picture`, commit 7f141c4).
 
 The main line builds one design: release 1.2's function (the walk-stall
 report) from synthesis, since the walk-stall patch is folded into `rtl/`,
-`tb/`, `design.json` and `tests/walk_gap/`. The testbench is now locked at
-that bench. Release 1.3, which keeps this function and replaces the clock
-tree with a distribution drawn from the floorplan, is in progress and not
-yet signed off; until it publishes its view checksums, `make check-views`
-fails on the main line.
+`tb/`, `design.json` and `tests/walk_gap/`. The testbench is locked at that
+bench. Release 1.3, which keeps this function and replaces the clock tree
+with a trunk drawn from the floorplan, is in progress and **not signed
+off**: the flow builds the drawn trunk (clock pin below the south member
+table, 18 taps, a legal trunk rule, one subtree per tap), and its best trial
+(trial 5, commit 985b5ee's scripts, flow extraction, no sign-off run) gives
+a register span of 58.1 / 47.3 ps, a latest arrival of 395.1 / 266.6 ps and
+a macro lead of 52.8 / 37.4 ps at SS / FF with 1,881 hold buffers, but setup
+at SS is -62.1 ps in the flow (`runs/clock_distribution.rst`). Until release
+1.3 publishes its view checksums, `make check-views` fails on the main line.
+CI passed on commit 974094b (8 minutes at 4 threads, clean clone, empty
+HOME).
 
 Releases 1.1 and 1.2 (`doc/release.rst`) are built from commit 971f8df,
 where `make signoff` rebuilds both, release 1.2 as a functional ECO on
@@ -80,6 +87,18 @@ checks.
 
 Open, each with its record:
 
+- Release 1.3: setup at SS is -62.1 ps in the flow on the drawn trunk's
+  best trial, its FF span (47.3 ps) and FF macro lead (37.4 ps) miss the
+  specification's 30 and 28 to 36 ps, and `make trunk-rule` finds short
+  TAPER pieces on 10 of 27 trunk nets (`runs/clock_distribution.rst`). The
+  Vt recovery stage (`flow/6_1_vt_recovery.tcl`) was run by hand on the
+  routed release 1.2 database only, not through make
+  (`runs/vt_recovery.rst`). No sign-off, hand-off views or power figure
+  exist for release 1.3.
+- The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
+  in the newest-copy select, member-table 0's chip enable stuck at 1) still
+  have no test or proof.
+
 - The clock tree misses the specification's register span, insertion and
   macro-lead budgets. Three tree changes did not move it more than the tree
   builder's result moves from one placement to the next
@@ -129,7 +148,8 @@ checks, the flow through detailed placement with its constraint, macro and
 supply checks, the floorplan check, equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF. Other targets: `make
 place`, `make final`, `make handoff`, `make check-views`, `make walk-gap`,
-`make model` (outside CI), and `make signoff`, which rebuilds the design
+`make clock-levels` (the tree by level at SS and FF), `make trunk-rule`,
+`make clock-check-route`, `make model` (outside CI), and `make signoff`, which rebuilds the design
 from synthesis, runs the sign-off command with `--record` and then the own
 checks.
 
@@ -156,7 +176,7 @@ pictures, and KLayout merges the GDS.
 | `model/` | Murphi models |
 | `constraints/` | SDC for `func` and `shift`, and for the hand-off views |
 | `flow/` | one layout script per stage, settings by stage |
-| `scripts/` | own checks (floorplan, outline, SLVT share, clock tree, scan chains, hand-off views) |
+| `scripts/` | own checks (floorplan, outline, SLVT share, clock tree and its levels, trunk rule, scan chains, hand-off views) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the runs table and a record of each run that decided something |
