@@ -758,9 +758,31 @@ build the longest run without an advance was 12 cycles in
 Coverage of the patched RTL stays at 100% of lines and branches. The ECO's
 mutant draw in its sign-off run caught 30 of 30 mutants and 18 of 20 in
 control logic. No survivor lies in the new logic. Two survivors lie in
-release 1.1 logic and have no test yet: the newest-copy select's ``sram_op`` valid bit stuck at 1,
-and member-table 0's chip enable stuck at 1, which only adds idle reads. We
-believe neither shows at the ports, but this is not proved.
+release 1.1 logic, and no bench can catch either, because each changes
+``rsp_data`` only in cycles with ``rsp_valid`` low, which the interface leaves
+free.
+
+- The newest-copy select's ``sram_op`` valid bit stuck at 1 also loads the
+  lookup lane's copy register when the SRAM slot is empty and its stale fields
+  read a row. The register is used only in the cycle after a load decision,
+  and an operation valid at READ was valid at SRAM, where both designs load
+  the same row. The extra load reaches only the MATCH fields of an empty slot,
+  and through them ``rsp_data`` while ``rsp_valid`` is low.
+- Member-table 0's macro 0 chip enable stuck at 1 reads that macro in every
+  cycle and reloads its read register. The lookup lane and the cursor take the
+  register only in the cycle after their own read, which the mutant makes too,
+  and the writes are unchanged, so again only an empty slot's ``rsp_data``
+  changes. In a four-state simulation the bench fails on this mutant, because
+  the idle read uses the cursor's row address, which no reset sets, and the
+  macro model spoils its array on an unknown address. The silicon has no
+  unknown address, and the sign-off runs are two-state.
+
+``make mutant-digests`` runs ``bubbles`` on each mutant beside the original.
+Every result, credit and event agrees, and ``rsp_data`` differs while
+``rsp_valid`` is low, so no proof at the ports can hold. ``make
+mutant-proofs`` compares the ports with ``rsp_data`` masked by ``rsp_valid``
+and the macros compared at their pins. It has found no difference but has not
+yet completed a proof for either mutant, so both rest on the reasoning above.
 
 Release 1.2 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~
