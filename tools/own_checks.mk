@@ -30,3 +30,20 @@ walk-gap-bad:
 	@status=0; bash tools/walk_gap.sh hot_bank 12 $(CHECKS_DIR)/walk_gap_hot_bank $(WALK_GAP_SOURCE) || status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "walk-gap-bad: the check failed on hot_bank, as it must"; \
 	  else echo "walk-gap-bad: FAIL, exit $$status on hot_bank where 1 was expected"; exit 1; fi
+
+# MUTANT SURVIVORS
+# The two control survivors of the sign-off draw change rsp_data only in cycles with rsp_valid
+# low, which the interface leaves free, so no bench can catch them. mutant-digests shows that
+# difference in a bench run while every defined output agrees. mutant-proofs compares the ports in
+# functional mode with rsp_data masked by rsp_valid; it has not yet reached a proof (exit 2).
+MUTANT_SOURCE ?= .
+
+.PHONY: mutant-proofs mutant-digests
+mutant-proofs:
+	bash tools/mutant_proof.sh tests/mutants/sram_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_sram_valid $(MUTANT_SOURCE)
+	bash tools/mutant_proof.sh tests/mutants/chip_enable_stuck.patch $(CHECKS_DIR)/mutant_proof_chip_enable $(MUTANT_SOURCE) \
+	  'member_table[0].table_macros.macro_channel[0]'
+
+mutant-digests:
+	bash tools/mutant_digest.sh tests/mutants/sram_valid_stuck.patch bubbles 8 $(CHECKS_DIR)/mutant_digest_sram_valid $(MUTANT_SOURCE)
+	bash tools/mutant_digest.sh tests/mutants/chip_enable_stuck.patch bubbles 8 $(CHECKS_DIR)/mutant_digest_chip_enable $(MUTANT_SOURCE)
