@@ -96,8 +96,13 @@ Open, each with its record:
   (`runs/vt_recovery.rst`). No sign-off, hand-off views or power figure
   exist for release 1.3.
 - The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
-  in the newest-copy select, member-table 0's chip enable stuck at 1) still
-  have no test or proof.
+  in the newest-copy select, member-table 0's chip enable stuck at 1) change
+  `rsp_data` only while `rsp_valid` is low, which the interface leaves free,
+  so no test can catch them. `make mutant-digests` shows every result,
+  credit and event equal on `bubbles` and `mixed`; `make mutant-proofs`
+  ended undecided on both (exit 2), so the claim rests on the reasoning in
+  the specification. The digest check has not yet been seen to fail on a
+  mutant that changes a result.
 
 - The clock tree misses the specification's register span, insertion and
   macro-lead budgets. Three tree changes did not move it more than the tree
