@@ -1,14 +1,13 @@
 # TRUNK ROUTING
 # The router keeps a net to a layer range, and nets to one length, only through its own command
 # and only within one session, so each stage that routes gives it again to the nets of the trunk
-# rule. Lines of one level share a name prefix.
+# lines, found by name. Lines of one level share a name prefix.
 proc trunk_routing {} {
-  global block trunk_rule trunk_layers
+  global block trunk_net_pattern trunk_layers
   set nets {}
   set levels [dict create]
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
+    if {![regexp $trunk_net_pattern [$net getName]]} continue
     lappend nets [$net getName]
     if {[regexp {^clock_(centre|half|node)_} [$net getName] -> level]} {
       dict lappend levels $level [$net getName]
