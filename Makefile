@@ -7,6 +7,9 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 include tools/own_checks.mk
 
+# A Python 3 with the klayout module draws the pictures that need no layout database.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 # KIT
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -120,12 +123,12 @@ $(eval $(call layout_stage,3_1_global_place,2_6_scan_swap.odb,flow/bank_regions.
 $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place.odb))
 $(eval $(call layout_stage,3_3_repair,3_2_scan_stitch.odb,flow/legalize.tcl))
 $(eval $(call layout_stage,3_4_detail_place,3_3_repair.odb,flow/legalize.tcl))
-$(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl $(TRUNK_HOOK),$(TWO_CORNERS)))
+$(eval $(call layout_stage,4_1_cts,3_4_detail_place.odb,flow/legalize.tcl flow/clock_balance.tcl $(TRUNK_HOOK),$(TWO_CORNERS)))
 $(eval $(call layout_stage,4_2_scan_restitch,4_1_cts.odb,flow/legalize.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,4_3_hold_repair,4_2_scan_restitch.odb,flow/legalize.tcl flow/scan_links.tcl,$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_1_global_route,4_3_hold_repair.odb,flow/legalize.tcl $(TRUNK_HOOK),$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,$(TRUNK_HOOK),$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl flow/scan_links.tcl $(EXTRACTION),$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl flow/scan_links.tcl flow/clock_balance.tcl $(EXTRACTION),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_vt_recovery,6_0_eco.odb,$(EXTRACTION),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_finish,6_1_vt_recovery.odb,,$(BEHIND_TREE)))
 
@@ -152,6 +155,30 @@ $(BUILD)/3_4_detail_place.png: $(call stamp,flow/picture.tcl $(BUILD)/3_4_detail
 
 $(BUILD)/6_final.png: $(call stamp,flow/final_picture.tcl $(BUILD)/6_1_finish.odb)
 	IMAGE=$@ LAYOUT_DEF=$(BUILD)/6_final.def $(VIEWER) -log $(LOG_DIR)/final_picture.log flow/final_picture.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
+
+# CLOCK PICTURE
+# The routed trunk nets by level over the macros and bank regions, with the trunk cells, taps
+# and macro clock buffers marked.
+klayout_python = test -n "$(KLAYOUT_PYTHON)" || { echo "$@: KLAYOUT_PYTHON is empty, set it to a Python 3 with the klayout module"; exit 2; }; \
+  $(KLAYOUT_PYTHON) -c "import klayout.db, klayout.lay" 2> /dev/null || { echo "$@: $(KLAYOUT_PYTHON) cannot import klayout.db and klayout.lay"; exit 2; }
+clock_picture = $(KLAYOUT_PYTHON) scripts/clock_picture.py --lef $(LEF_FILES)
+
+$(BUILD)/6_clock.png: $(call stamp,scripts/clock_picture.py scripts/trunk_rule.py $(BUILD)/6_1_finish.odb)
+	@$(klayout_python)
+	$(clock_picture) --def $(BUILD)/6_final.def --out $@
+
+clock-picture: $(BUILD)/6_clock.png
+
+# The picture must not be drawn from the hand-made DEF, which has no trunk net.
+clock-picture-bad:
+	@$(klayout_python)
+	@status=0; output=$$($(clock_picture) --def tests/cases/clock_picture_no_trunk.def --out $(BUILD)/clock_picture_bad.png 2>&1) || status=$$?; \
+	  echo "$$output"; \
+	  if [ $$status -eq 1 ] && echo "$$output" | grep -q "ERROR no trunk net"; then \
+	    echo "clock-picture-bad: the script failed on tests/cases/clock_picture_no_trunk.def, as it must"; \
+	  else echo "clock-picture-bad: FAIL, exit $$status on tests/cases/clock_picture_no_trunk.def where 1 for no trunk net was expected"; exit 1; fi
+
+.PHONY: clock-picture clock-picture-bad
 
 # GDS
 # The kit's cell layouts are read where they lie. The macros have no layout in the kit and stay empty.
@@ -323,8 +350,10 @@ own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory walk-gap >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory walk-gap-bad >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory trunk-rule >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory trunk-rule-bad >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-views >> $(OWN_LOG) 2>&1 || status=1; \
-	grep -h "^FIGURE\|FAIL\|walk-gap-bad" $(OWN_LOG); exit $$status
+	grep -h "^FIGURE\|FAIL\|PASS\|walk-gap-bad\|trunk-rule-bad" $(OWN_LOG); exit $$status
 
 # CLOCK LEVELS
 # Insertion of every register and macro clock pin by tree level at SS and FF, on the parasitics of
@@ -353,7 +382,7 @@ clock-levels: $(CLOCK_LEVELS_INPUTS)
 # TRUNK RULE
 # Every routed entry of the nets that carry the trunk rule must use the rule, but for pin stubs:
 # a connected piece of TAPER wiring that touches exactly one pin of its net and has at most
-# TRUNK_STUB_UM of wire. The rule's name is the flow's own (trunk_rule in flow/settings.tcl).
+# TRUNK_STUB_UM of wire, and for single vias and patches without wire. The rule's name is the flow's own (trunk_rule in flow/settings.tcl).
 TRUNK_RULE = $(or $(shell awk '$$1 == "set" && $$2 == "trunk_rule" { print $$3 }' flow/settings.tcl),clock_trunk)
 TRUNK_STUB_UM ?= 2
 TRUNK_RULE_DEF ?= $(BUILD)/6_final.def
@@ -375,13 +404,15 @@ trunk-rule-bad:
 .PHONY: clock-levels trunk-rule trunk-rule-bad
 
 # README PICTURE
-# doc/images/layout.png is generated by this target and committed with flow/floorplan_picture.tcl:
-# the final placement with the cells coloured by group, reduced to 640 pixels.
+# doc/images/layout.png and doc/images/clock.png are generated by this target and committed with
+# flow/floorplan_picture.tcl and scripts/clock_picture.py: the final placement with the cells
+# coloured by group, reduced to 640 pixels, and the routed clock trunk over the floorplan.
 $(BUILD)/floorplan.png: $(call stamp,flow/floorplan_picture.tcl $(BUILD)/6_1_finish.odb)
 	@mkdir -p $(LOG_DIR)
 	IMAGE=$@ LAYOUT_DEF=$(BUILD)/6_final.def $(VIEWER) -gui -log $(LOG_DIR)/floorplan_picture.log flow/floorplan_picture.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1)
 
-readme-picture: $(BUILD)/floorplan.png
-	convert $< -resize 640x -colors 64 doc/images/layout.png
+readme-picture: $(BUILD)/floorplan.png $(BUILD)/6_clock.png
+	convert $(BUILD)/floorplan.png -resize 640x -colors 64 doc/images/layout.png
+	convert $(BUILD)/6_clock.png -resize 800x -colors 64 doc/images/clock.png
 
 .PHONY: signoff own-checks readme-picture

@@ -1,5 +1,6 @@
 source flow/open_design.tcl
 source flow/legalize.tcl
+source flow/clock_balance.tcl
 
 # Walks a clock net up to the root through buffers, inverters and clock gates. Each entry is a net,
 # whether it carries the inverse of the edge below, and whether a clock gate lies above it.
@@ -33,14 +34,6 @@ proc tree_ancestors {net} {
     }
   }
   return $chain
-}
-
-proc timing_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc pin_arrival {iterm} {
-  return [get_property [timing_pin $iterm] arrival_max_rise]
 }
 
 proc pair_arrival {pair} {
@@ -88,7 +81,9 @@ proc split_sinks {sinks} {
   if {max($width, $height) <= $clock_gate_reach * $dbu && [llength $sinks] <= $clock_gate_sinks} {
     return [list $sinks]
   }
-  if {[llength $sinks] < 2 * $clock_gate_min_sinks} {
+  # The builder leaves a copy's output unbuffered, so a small part still spread over more than
+  # twice the reach is split down to single registers (148 ps of clock slew at TT on trial 6).
+  if {[llength $sinks] < 2 * $clock_gate_min_sinks && max($width, $height) <= 2 * $clock_gate_reach * $dbu} {
     return [list $sinks]
   }
   set index [expr {$width >= $height ? 1 : 2}]
@@ -221,7 +216,6 @@ set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBox
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {double([$core yMin]) / $dbu + $row_height}]
 set root_net [trunk_buffer clock_root $trunk_root_buffer [list $pin_x $pin_y] $clock_net]
-set trunk_nets [list $root_net]
 
 # Lines
 # Every line of the trunk has a driver of its own, so that the lines of one level can be routed to
@@ -229,15 +223,12 @@ set trunk_nets [list $root_net]
 set taps {}
 dict for {half half_columns} $halves {
   set line_net [trunk_buffer clock_centre_$half $trunk_node_buffer [list $centre_x [expr {$spine_y + $row_height}]] $root_net]
-  lappend trunk_nets $line_net
   foreach column $half_columns {
     lassign $column north south x north_y south_y
     set name [string map {strip_north strip} $north]
     set column_net [trunk_buffer clock_half_$name $trunk_root_buffer [list [dict get $half_x $half] [expr {$spine_y + 2 * $row_height}]] $line_net]
-    lappend trunk_nets $column_net
     foreach tap_name [list $north spine_$name $south] y [list $north_y [expr {$spine_y - $row_height}] $south_y] {
       set tap_line [trunk_buffer clock_node_$tap_name $trunk_node_buffer [list $x $spine_y] $column_net]
-      lappend trunk_nets $tap_line
       set tap_net [trunk_buffer clock_tap_$tap_name $trunk_tap_buffer [list $x $y] $tap_line]
       lappend taps [list $tap_net $x $y]
     }
@@ -245,12 +236,11 @@ dict for {half half_columns} $halves {
 }
 puts "trunk: root at [format %.1f $pin_x] um, centre at [format "%.1f %.1f" $centre_x $spine_y] um, [llength $columns] columns, [llength $taps] taps"
 
-# TRUNK RULE
-# The drawn trunk gets a width from the layers' width tables, and is kept on the upper layers.
-create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
-foreach net $trunk_nets {
-  assign_ndr -ndr $trunk_rule -net [$net getName]
-}
+# TRUNK LAYERS
+# The drawn trunk is kept on the upper layers from here on. Its wide rule waits for detailed
+# routing (flow/5_2_detail_route.tcl): the router's estimate reads a wide line several times
+# slower than its extraction (107 um: 68 ps with the rule, 21 ps without, 17 ps extracted), and
+# timing repair and the balance below would chase that error.
 if {[info commands trunk_routing] ne ""} {
   trunk_routing
 }
@@ -322,115 +312,27 @@ legalize
 
 # LATENCY BALANCE
 # The tree builder leaves the register arrivals about 100 ps apart, the branches behind clock gates
-# against the free ones. Each branch whose latest register is earlier than the target by more than
-# a delay step gets buffers at the input of its driving cell, so its gate keeps its lead on its own
-# registers. The target is a high quantile of the arrivals, so that a few late registers do not
-# delay the whole tree. Each round measures again and goes one level further down.
-proc tree_loads {net} {
-  set branches {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-      if {[$output getNet] ne "NULL"} {
-        lappend branches [list $inst $iterm [$output getNet]]
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend registers $iterm
-    }
-  }
-  return [list $branches $registers]
-}
-
-# Earliest and latest register arrival below a tree net
-proc span_below {net} {
-  global spans
-  if {[dict exists $spans $net]} {
-    return [dict get $spans $net]
-  }
-  lassign [tree_loads $net] branches registers
-  set arrivals [lmap iterm $registers {pin_arrival $iterm}]
-  foreach branch $branches {
-    lappend arrivals {*}[span_below [lindex $branch 2]]
-  }
-  set value [expr {[llength $arrivals] ? [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] : {}}]
-  dict set spans $net $value
-  return $value
-}
-
-# A branch whose latest register is early by half a step or more gets delay buffers. Any other
-# branch is looked at one level down.
-proc balance_branch {net target} {
-  global balance_step balance_max_steps balance_buffer balance_count
-  lassign [tree_loads $net] branches registers
-  foreach branch $branches {
-    lassign $branch inst input output
-    set span [span_below $output]
-    if {[llength $span] == 0} continue
-    set room [expr {$target - [lindex $span 1]}]
-    if {$room < $balance_step / 2} {
-      balance_branch $output $target
-      continue
-    }
-    set steps [expr {min(round($room / $balance_step), $balance_max_steps)}]
-    lassign [$inst getLocation] x y
-    set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-    for {set step 0} {$step < $steps} {incr step} {
-      incr balance_count
-      insert_buffer -buffer_cell $balance_buffer -load_pins [list [timing_pin $input]] \
-        -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count -location $location
-    }
-  }
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# Register arrivals below a tree net
-proc arrivals_below {net} {
-  lassign [tree_loads $net] branches registers
-  set arrivals [lmap iterm $registers {pin_arrival $iterm}]
-  foreach branch $branches {
-    lappend arrivals {*}[arrivals_below [lindex $branch 2]]
-  }
-  return $arrivals
-}
-
-# The target counts from each tap, so that the balance acts only within and between the taps'
-# subtrees. The trunk above the taps is matched by its drawing, and the router's estimate of its
-# wide wires is far from their extraction.
+# against the free ones (flow/clock_balance.tcl). The target is common to all taps, so that the
+# balance also evens out the trunk's own spread, which the extraction of trial 5 put at 30 ps at
+# SS (runs/clock_distribution.rst). Each round measures again and goes one level further down.
 set tap_nets [lmap tap $taps {lindex $tap 0}]
 set balance_count 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
   clock_wires
-  set relative {}
-  set starts [dict create]
+  set arrivals {}
   foreach net $tap_nets {
-    set start [pin_arrival [[net_driver $net] findITerm Y]]
-    dict set starts $net $start
-    foreach arrival [arrivals_below $net] {
-      lappend relative [expr {$arrival - $start}]
-    }
+    lappend arrivals {*}[arrivals_below $net]
   }
-  set relative [lsort -real $relative]
+  set arrivals [lsort -real $arrivals]
   if {$round == 0} {
-    set target [lindex $relative [expr {int($balance_quantile * ([llength $relative] - 1))}]]
+    set target [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
   }
-  puts [format "balance round %d: registers %.1f to %.1f ps after their tap, target %.1f ps" $round \
-    [lindex $relative 0] [lindex $relative end] $target]
+  puts [format "balance round %d: registers %.1f to %.1f ps, target %.1f ps" $round \
+    [lindex $arrivals 0] [lindex $arrivals end] $target]
   set spans [dict create]
   set before $balance_count
-  dict for {net start} $starts {
-    balance_branch $net [expr {$start + $target}]
+  foreach net $tap_nets {
+    balance_branch $net $target
   }
   puts "balance round $round: [expr {$balance_count - $before}] buffers"
   if {$balance_count == $before} break

@@ -2,6 +2,7 @@ source flow/open_design.tcl
 source flow/legalize.tcl
 source flow/scan_links.tcl
 source flow/parasitics.tcl
+source flow/clock_balance.tcl
 
 # Pins of each signal net with the place of their cells, to find the nets that the ECO touched.
 proc net_pins {} {
@@ -45,6 +46,88 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # CLOCK BALANCE
+  # The tree was balanced on the router's estimate, which the extraction reads 20 to 30 ps apart
+  # from one group of branches to another (trials 6 and 7 in runs/clock_distribution.rst), so the
+  # first round pads the early branches once more on the extracted arrivals, ahead of the repair,
+  # and only by whole steps, so that the latest register stays where it is.
+  if {$round == 0} {
+    set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
+    set tap_nets {}
+    foreach inst [$block getInsts] {
+      if {[string match clock_tap_* [$inst getName]]} {
+        lappend tap_nets [[$inst findITerm Y] getNet]
+      }
+    }
+    set arrivals {}
+    foreach net $tap_nets {
+      lappend arrivals {*}[arrivals_below $net $write_skew_gates]
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
+    set spans [dict create]
+    set balance_count 0
+    foreach net $tap_nets {
+      balance_branch $net $target clkbal_eco $write_skew_gates 1
+    }
+    puts [format "clock balance: registers %.1f to %.1f ps, target %.1f ps, %d buffers" \
+      [lindex $arrivals 0] [lindex $arrivals end] $target $balance_count]
+
+    # WRITE SKEW
+    # The write paths from the front end to the bank channels' write registers are the longest in
+    # the block, and those registers feed only the macros' inputs, which the macros' lead leaves
+    # with time to spare. Their clock gates come a skew later than the other registers.
+    set skewed 0
+    foreach inst [$block getInsts] {
+      if {![string match $write_skew_gates [$inst getName]]} continue
+      set span [span_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $span] == 0} continue
+      set steps [expr {int(($target + $write_skew - [lindex $span 1]) / $balance_step)}]
+      if {$steps > 0} {
+        delay_branch $inst [$inst findITerm CLK] [expr {min($steps, $balance_max_steps)}] clkbal_eco
+        incr skewed
+      }
+    }
+    puts "write skew: $skewed gates, [expr {$balance_count}] buffers in all"
+
+    # MACRO LEAD
+    # Each macro pair keeps its lead on the registers of its region, now that they are padded.
+    foreach region [$block getRegions] {
+      set total 0.0
+      set count 0
+      foreach inst [$region getRegionInsts] {
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set total [expr {$total + [pin_arrival $clock_pin]}]
+        incr count
+      }
+      set buffer "NULL"
+      foreach inst [$block getInsts] {
+        if {[string match "[$region getName]_sram_clock*" [$inst getName]]} {
+          set buffer $inst
+        }
+      }
+      if {$count == 0 || $buffer eq "NULL"} {
+        error "region [$region getName] has no registers or no macro clock buffer"
+      }
+      set goal [expr {$total / $count - $sram_clock_lead}]
+      set pins [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set arrival [expr {[tcl::mathop::+ {*}[lmap iterm $pins {pin_arrival $iterm}]] / [llength $pins]}]
+      set steps [expr {int(($goal - $arrival + $sram_tap_tolerance) / $balance_step)}]
+      if {$steps > 0} {
+        delay_branch $buffer [$buffer findITerm A] [expr {min($steps, 2 * $balance_max_steps)}] clkbal_eco
+      }
+      puts [format "macro lead %s: goal %.1f ps, macro clock %.1f ps, %d delay buffers" [$region getName] $goal $arrival [expr {max($steps, 0)}]]
+    }
+    foreach inst [concat $kept [lmap inst [$block getInsts] {expr {[string match clkbal_eco_* [$inst getName]] ? $inst : [continue]}}]] {
+      $inst setDoNotTouch 1
+    }
+  }
 
   # The routed scan enable tree can still miss the slew limit, which only shows with scan_en free.
   unset_case_analysis [get_ports $scan_enable_port]

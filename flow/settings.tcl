@@ -125,6 +125,7 @@ set trunk_rule clock_trunk
 set trunk_width {M4:M5 0.12 M6:M7 0.16}
 set trunk_spacing {M4:M7 0.072}
 set trunk_layers M6-M7
+set trunk_net_pattern {^clock_(root|centre|half|node)(_.*)?_net$}  ;# the lines above the taps
 
 # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
 set sram_clock_pin clk
@@ -152,8 +153,10 @@ set congestion_iterations 100
 set route_iterations 64
 
 # ECO
-set eco_setup_margin 5.0
-set eco_rounds 2
+set eco_setup_margin 12.0        ;# the specification's +10 ps goal and the flow's 2.1 ps optimism of release 1.2
+set eco_rounds 3
+set write_skew_gates {core.bank*.channel.write_gate.icg*}  ;# clock gates of the bank channels' write registers
+set write_skew 21.0             ;# their clock against the other registers, one delay step
 
 # VT RECOVERY
 # SLVT cells with setup slack to spare are swapped for the LVT cell of the same outline. Every path

@@ -542,6 +542,7 @@ def main():
         statements = 0
         nets_by_rule = defaultdict(int)
         stubs = 0
+        via_pieces = 0
         faults = []
         faulty_nets = set()
         all_taper_nets = 0
@@ -575,6 +576,11 @@ def main():
                 wire = sum(entries[index].length for index in piece)
                 if len(touched) == 1 and wire <= stub_dbu:
                     stubs += 1
+                    continue
+                # The rule defines no vias, so the router drops a default via, or a patch, into
+                # the wide wire and writes it TAPER. It has no length to be narrow over.
+                if wire == 0:
+                    via_pieces += 1
                     continue
                 if not touched:
                     why = "touches no pin"
@@ -633,7 +639,8 @@ def main():
     print(row)
     taper_entries = sum(count for key, count in totals.items() if key[0] == "taper")
     print(f"TAPER entries {taper_entries} of {statements}; nets routed all TAPER {all_taper_nets} of {nets}; "
-          f"pin stubs (one pin, at most {args.stub_um:g} um of wire) {stubs}; other TAPER pieces {len(faults)} "
+          f"pin stubs (one pin, at most {args.stub_um:g} um of wire) {stubs}; vias and patches without wire {via_pieces}; "
+          f"other TAPER pieces {len(faults)} "
           f"on {len(faulty_nets)} nets")
     for name, count, wire, why, touched in faults[:args.show]:
         pins = f" ({', '.join(touched[:2])}{', ...' if len(touched) > 2 else ''})" if touched else ""
@@ -644,7 +651,7 @@ def main():
     if faults:
         print(f"trunk_rule: FAIL, {len(faulty_nets)} of {nets} trunk nets have TAPER wiring other than pin stubs")
         return 1
-    print(f"trunk_rule: PASS, {nets} trunk nets, TAPER only in {stubs} pin stubs")
+    print(f"trunk_rule: PASS, {nets} trunk nets, TAPER only in {stubs} pin stubs and {via_pieces} vias or patches")
     return 0
 
 

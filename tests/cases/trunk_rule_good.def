@@ -1,6 +1,7 @@
 # Trunk rule check, passing case: one trunk net from a buffer's Y to the next buffer's A, routed
-# with the clock_trunk rule, but for one TAPER stub at the driver's pin: the via onto the M1 pin,
-# 0.152 um of M2 and the via up to M3. Written by hand for scripts/trunk_rule.py.
+# with the clock_trunk rule, but for one TAPER stub at the driver's pin (the via onto the M1 pin,
+# 0.152 um of M2 and the via up to M3) and one TAPER via on the M4 wire, as the router writes a
+# default via on a rule wire. Written by hand for scripts/trunk_rule.py.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -33,6 +34,7 @@ NETS 1 ;
       NEW M3 ( 10500 10135 ) ( * 10500 )
       NEW M3 ( 10500 10500 ) VIA34
       NEW M4 ( 10500 10500 ) ( 30027 * )
+      NEW M4 TAPER ( 20000 10500 ) VIA45
       NEW M3 ( 30027 10500 ) VIA34
       NEW M3 ( 30027 10500 ) ( * 10135 )
       NEW M2 ( 30027 10135 ) VIA23
