@@ -35,6 +35,15 @@ reason = "scan flops are swapped in after the floorplan; the eight chains are st
 [power]
 workload = "test=workload,seed=1"
 
+# Release 1.3's own goals beside the locked limits: setup margin and power at the workload
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 123.5
+
 [[allow]]
 what = "unread_input"
 names = ["req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]"]
