@@ -381,9 +381,11 @@ clock stage and the sign-off command's timing rules.
      - Widths from the tables (0.12 um on M4 and M5, 0.16 um on M6 and M7)
        with 0.072 um spacing, applied as the trunk is built. The final DEF is
        read for TAPER trunk wiring.
-     - ``make trunk-rule`` (fails on release 1.2's DEF and on trial 5, which
-       has about 14 um of TAPER pieces beside 1,200 um on the rule, open);
-       ``make trunk-rule-bad``; sign-off drc and routing not yet run
+     - ``make trunk-rule`` in ``make own-checks`` (fails on release 1.2's
+       DEF, and on trial 10 with 23 um of TAPER wire beside 1,264 um on the
+       rule, open); ``make trunk-rule-bad``; sign-off drc and routing were not
+       run on the drawn trunk. Release 1.3 keeps release 1.2's tree, whose
+       rule nets stay TAPER.
    * - C2
      - Locking the patched bench makes release 1.2's ``make signoff`` fail
        its lock check on a clone of 971f8df, and ECO rules left on the main
@@ -409,8 +411,10 @@ clock stage and the sign-off command's timing rules.
      - medium
      - The band is set from FF, 28 to 36 ps at FF and 48 to 60 ps at SS,
        aiming at 54 ps; each pair's buffer stands at its macros.
-     - Own clock check at both corners (trial 5: 52.8 ps at SS, 37.4 ps at
-       FF, just over the band, open); sign-off hold at FF not yet run
+     - Own clock check at both corners: the drawn trunk's trial 10 gives
+       50.7 ps at SS and 35.1 ps at FF, in the band; release 1.3's tree gives
+       45.3 and 29.1 ps, under the SS band (open). Sign-off hold at FF passes
+       on release 1.3 (release notes).
    * - C5
      - A 10% cut of power does not follow from the changes named, and zero
        overflow has no change behind it.
@@ -418,6 +422,8 @@ clock stage and the sign-off command's timing rules.
      - Goal of 123.5 mW with the Vt recovery added; each saving's share is
        stated in the specification before the run. Overflow stays a pending
        item with its cause.
-     - Sign-off power and goals of release 1.3 (not yet run); the Vt
-       recovery's own record; overflow 32 edges in trial 5
+     - Sign-off power and goals: release 1.3 125.0 mW, the drawn trunk's
+       trial 10 128.8 mW, both over the goal (open); the Vt recovery ran in
+       the drawn trunk's flow (SLVT 13.2%); overflow 33 edges on release
+       1.3 and 265 on trial 10
 

@@ -493,9 +493,16 @@ Tap tolerance            6 ps       4 ps       a macro pair against its goal
 Clock tree
 ~~~~~~~~~~
 
+This is the drawn distribution of the main line. Release 1.3 is built with
+release 1.2's tree on the folded RTL, because the drawn distribution missed
+setup margin and power against it (release notes, "Release 1.3").
+
 - Clock gates stand at their registers. A gate whose registers span more than
   40 um, or number more than 64, is copied, one copy for each part of its
-  registers, until a part spans 40 um or has fewer than eight registers. A
+  registers, until a part spans 40 um or has fewer than eight registers,
+  and a part of fewer than eight that still spans more than 80 um is split
+  down to single registers, since the builder leaves a copy's output
+  unbuffered (14 clock pins at 138 to 149 ps at TT before this rule). A
   copy is sized by its load and shares the gate's enable, test enable and
   clock. A gate that clocked a whole queue entry along the spine would
   otherwise see its clock about 200 ps before its registers, and its enable
@@ -528,7 +535,11 @@ Clock tree
   and 0.16 um on M6 and M7, the second entries of the layers' width tables,
   with 0.072 um spacing, the wide-metal spacing and at least twice each
   layer's minimum. The kit's rules forbid an even multiple of the minimum
-  width (M4.W.3 to M7.W.3). The trunk is routed on M6 and M7.
+  width (M4.W.3 to M7.W.3). The trunk is routed on M6 and M7. The rule is
+  assigned just before detailed routing: the router's estimate of a wire on
+  it read a 107 um line at 68 ps, against 21 ps at default width and 17 ps
+  extracted, and repair on that estimate left the write paths 70 ps longer
+  than release 1.2's.
   ``make trunk-rule`` reads the final DEF and counts the trunk's routed
   entries by rule, and fails on TAPER wiring other than a pin stub.
 - Releases 1.1 and 1.2 gave twice the minimum width and spacing to every
@@ -541,18 +552,22 @@ Clock tree
   nearest tap, and the tree builder builds one subtree for each tap. The
   gate copies are SLVT and drive their registers straight, which the
   builder counts when it balances the gates against the free registers.
-- The flow then balances the latest register of every branch below a tap to
-  a common target counted from the tap's own arrival, a high quantile of
-  those relative arrivals, with delay buffers in front of the branch's
-  driving cell. The target counts from the tap because the router's
-  estimate of the wide trunk wires is far from their extraction (68 ps for
-  the 107 um line of one trial, against 21 ps for the same line without the
-  rule), while the trunk above the taps is matched by its drawing.
+- The flow then balances the latest register of every branch below the
+  taps to one target, a high quantile of all register arrivals, with delay
+  buffers in front of the branch's driving cell, on the router's estimate.
+- The ECO's first round measures the registers again on the extraction and
+  pads the early branches once more, by whole delay steps only, so that the
+  latest register stays where it is. It then delays the clock gate copies
+  of the bank channels' write registers one step (21 ps) beyond the target.
+  Those registers end the block's longest paths, from the front end across
+  the die, and feed only the macros' inputs, which the macros' lead leaves
+  with time to spare. The skew adds about 25 ps to the span.
 - The macros' clock pins leave the tree while it is built. Each pair then
   hangs on one BUFx12 at its pins, driven from the trunk tap of its nearest
   channel register ahead of the register subtree, with delay buffers in
   front of it until the pair arrives at the channel registers' mean less
-  54 ps at SS, within 6 ps.
+  54 ps at SS, within 6 ps. The ECO sets the lead again once it has padded
+  the registers.
 - Budget at SS: pin to taps about 200 ps (five cells of 30 to 45 ps and the
   wires), a tap's subtree with its gate about 130 ps, so an insertion of
   about 330 to 370 ps at SS and 210 to 240 ps at FF. The five trunk cells
@@ -567,7 +582,9 @@ Clock tree
   database by hand, and TT leakage is about a seventh of SS). The drawn
   trunk replaces about the same length of wire as the builder's upper
   tree. Together this is about 1 mW against the 1.5 mW that the 123.5 mW
-  goal asks of release 1.2's 125.0 mW.
+  goal asks of release 1.2's 125.0 mW. Measured on the best trial, power
+  rose to 128.8 mW instead, most of it in clock gate copies that ended at
+  the largest size (the run record of the clock distribution).
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.

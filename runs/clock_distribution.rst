@@ -6,7 +6,8 @@ the floorplan (specification, "Clock tree"). This record holds the per-level
 diagnosis of release 1.2's tree, each trial of the drawn trunk and what it
 decided. The figures of the trials are from the flow on this session's
 build of the main line at commits up to 974094b (the walk-stall function
-folded into the RTL). Sign-off was not run on any of them.
+folded into the RTL), and from commit d8d38ca for trials 6 to 10. Sign-off
+ran in part on trials 6 and 10 (below).
 
 Release 1.2, by level
 ---------------------
@@ -94,23 +95,107 @@ short lines against 60 um to the row taps, set most of the 73 ps span. Trial
 5 moved the centre midway between the two middle columns and gave each line
 its own driver, so each level's lines can be routed to one length.
 
+Trials 6 to 10
+--------------
+
+Trial 5's setup paths showed the cause of its -62 ps: repair before the ECO
+had worked on a clock that the extraction did not show. The router's
+estimate of the wide trunk wires put the west half's taps 55 ps early, so
+repair left the long write paths from the front end to the bank channels
+830 ps long, where release 1.2's layout has them at 761 ps. From trial 6 the
+trunk's rule is assigned only ahead of detailed routing, and every estimate
+before it sees the trunk at default width, which is within a few ps of the
+extraction.
+
+======== =============================================== =========== ============= =========== ========== ==========
+Trial    Change                                          Span SS/FF  Latest SS/FF  Lead SS/FF  Setup SS   Power
+======== =============================================== =========== ============= =========== ========== ==========
+6        rule at detailed routing, common balance target 64.9 / 42.7 411.1 / 268.2 49.2 / 33.7 -0.51 (so) n/a
+7        root line on the rule, copies split, ECO 12 ps  n/a         n/a           n/a         -18.6      n/a
+7b       as 7, repair margin 10 ps behind the tree       n/a         n/a           n/a         -24.6      n/a
+8        ECO balance on the extraction                   54.8 / 28.8 425.3 / 275.5 66.8 / 44.8 -19.7      n/a
+9        whole steps, write skew 21 ps, macro lead again n/a         n/a           n/a         -0.1       n/a
+9b       as 9, write skew 42 ps (6 threads)              n/a         n/a           n/a         -6.7       n/a
+10       as 9, three ECO rounds                          77.7 / 52.8 447.5 / 292.2 50.7 / 35.1 +0.4       128.8 (so)
+1.2 tree commit 2b5fda0, release 1.2 tree, folded RTL    77.6 / 53.3 478.4 / 308.3 45.3 / 29.1 +5.2 (so)  125.0 (so)
+======== =============================================== =========== ============= =========== ========== ==========
+
+Times are in ps and power in mW at the workload. The clock figures are the
+own clock check on the flow's extraction, setup the flow's, and "(so)" marks
+the sign-off command's figure (``--only timing`` on trial 6, ``--only
+power`` on trial 10, a full run on the last row). Trials 6 to 10 ran at 8
+threads, the last row at 7.
+
+- Trial 6 failed sign-off on two counts: setup -0.507 ps on 2 of 32,754
+  endpoints, and clock-pin slew of up to 137.5 ps at TT on 14 pins. Those
+  pins hang on clock gate copies of fewer than eight registers spread over
+  up to 146 um, which the builder leaves unbuffered. From trial 7 such a
+  part is split down to single registers, and the worst clock-pin slew is
+  44.5 ps. Trial 6 also showed that the pattern for the trunk lines missed
+  the root line, which had neither its layers nor its rule.
+- Trials 7 and 7b differ from trial 6 before the ECO only in the copies and
+  the root line, yet their first global routes read -115 and -120 ps where
+  trial 6 read -11 ps, and both ended near -20 ps. In trial 7 the worst
+  paths start at the front-end strip's spine tap at 391 to 398 ps and end at
+  bank write registers at about 370 ps. Small changes move setup by about
+  20 ps from one trial to the next, so no single trial decides an idea.
+- Trial 8 pads the early branches again in the ECO's first round, on the
+  extracted arrivals. The FF span met 30 ps, but the macros' lead went to
+  66.8 / 44.8 ps, since the registers moved and the macros did not, and the
+  latest register at FF rose to 275.5 ps from the rounding of the steps.
+- Trial 9 pads by whole steps only, sets the macro pairs' lead again on the
+  padded registers, and delays the 48 clock gate copies of the bank
+  channels' write registers by one step beyond the target. Those registers
+  end the longest paths of the block and feed only the macros' inputs. The
+  ECO went from -22.6 to -0.05 ps. Two steps (trial 9b) gave -6.7 ps.
+- Trial 10 adds a third ECO round, which gained 0.5 ps. The write registers
+  arrive 30 ps after the others on average (425 against 395 ps at SS), so
+  the span and the latest arrival at FF miss again.
+
+Power
+-----
+
+Sign-off's power on trial 10 is 128.8 mW, with 14.5 mW of clock power,
+against 125.0 and 10.6 mW for the release 1.2 tree on the same RTL. The
+flow's own power report at SS (default activity) splits the tree by group:
+
+=========== =============== ================
+Group       Trial 10        Release 1.2 tree
+=========== =============== ================
+Clock gates 1,045, 10.85 mW 976, 7.60 mW
+Builder     615, 6.38 mW    782, 6.18 mW
+Balance     956, 2.86 mW    1,219, 3.16 mW
+Trunk       45, 0.52 mW     n/a
+Macro taps  10, 0.29 mW     10, 0.29 mW
+=========== =============== ================
+
+The trunk itself costs 0.5 mW. The clock gate copies cost 3.2 mW more:
+994 of the 1,045 are ICGx8DC in the database after the tree stage, though
+the stage sizes them x2, x4 or x8DC by their load, while the release 1.2
+tree keeps a mix of sizes. Where they are upsized was not found. The
+savings that the specification expected ("Clock tree") were not reached.
+
+Decision
+--------
+
+No trial of the drawn trunk met setup with margin, and its power is 3.8 mW
+above the release 1.2 tree's. The release 1.2 tree on the folded RTL gave
+SIGNOFF PASS in its own build (+5.2 ps, 125.0 mW), so release 1.3 is that
+layout, built on the branch ``release-1.3`` (``doc/release.rst``). The drawn
+trunk stays on the main line with its open items in ``signoff/pending``.
+
 Open
 ----
 
-- Setup in trial 5 is -62 ps in the flow's own extraction after the routed
-  ECO (-52.5 ps at global routing, -57.6 ps after the ECO's first round). Its
-  paths were not read yet. Repair before the ECO works on the router's
-  estimate, which puts the trunk's wide wires far too slow, so repair chased
-  skew that the extraction does not show; this is the first cause to check.
-- The FF span (47.3 ps) and the FF lead (37.4 ps) still miss 30 and 28 to
-  36 ps. The balance steps are BUFx2 SLVT cells of 23 to 31 ps at SS, about
-  the whole SS span budget, so a finer step is the next change.
-- ``make trunk-rule`` fails on trial 5: 10 of 27 trunk nets have TAPER
-  pieces other than pin stubs, most of them single vias or patches of no
-  length beside a rule-routed wire, and pieces of about 3 um at a pin. The
-  trunk's wire is on the rule (about 1,200 um against 14 um TAPER in trial 4).
-  Whether those pieces are faults or the check's stub rule is too narrow was
-  not decided.
-- The Vt recovery stage was not part of these runs (``runs/vt_recovery.rst``).
-- Sign-off, the hand-off views and the own checks other than the clock check
-  were not run on trials 4 and 5.
+- The drawn trunk's setup is +0.4 ps in the flow on trial 10, which was not
+  signed off in full. Its spread from trial to trial (about 20 ps) is larger
+  than what each change gained.
+- Clock gate copies end at ICGx8DC. Sizing them as the tree stage intends is
+  the first change for the power goal.
+- The write-register skew trades the span and the FF insertion for setup.
+  A finer delay step than the BUFx2's 21 ps would let it be smaller.
+- ``make trunk-rule`` fails on trial 10: 23 um of TAPER wire where the
+  centre line meets its three column drivers and on the strip's column line,
+  and two patches of 10 to 20 nm.
+- Global routing of trials 7 to 10 left 265 edges over capacity, against 36
+  to 43 on trials 6 and 7b. Detailed routing was clean on every trial.

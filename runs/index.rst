@@ -42,6 +42,11 @@ vt_recovery              eco 1.2  Vt recovery +2.0     0          +11.4 FF   n/a
 clock (1.2 by level)     eco 1.2  sign-off    +1.8     0          +11.4 FF   36       0     n/a
 clock trial 4            2b5fda0  routed      -26.0    n/a        +10.9 FF   n/a      n/a   12,794 um2
 clock trial 5            2b5fda0  routed      -62.1    n/a        +10.7 FF   32       n/a   n/a
+clock trial 6            2b5fda0  routed      -0.5     -0.8       +12.4 FF   43       0     12,451 um2
+clock trial 6 (slack)    2b5fda0  sign-off    -0.5     -0.6       +12.4      43       n/a   n/a
+clock trial 8            2b5fda0  routed      -19.7    -898.0     n/a        265      0     n/a
+clock trial 10           2b5fda0  routed      +0.4     0          +10.5 FF   265      0     12,830 um2
+1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -60,7 +65,8 @@ before its final scan and clock-leaf rules). ``vt_recovery.rst`` has the Vt
 recovery stage on the routed release 1.2 database before fill, and
 ``clock_distribution.rst`` the release 1.2 tree by level and the trials of
 the drawn trunk (RTL 2b5fda0 is the folded walk-stall function; trial 5's
-scripts are those of commit 985b5ee). Figures of the sign-off rows are the
+scripts are those of commit 985b5ee, trial 10's those of commit d8d38ca,
+and the last row is commit 2b5fda0's flow, the build of release 1.3). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.
