@@ -8,10 +8,12 @@ give what the top needs to place, connect, time and verify it.
 Views
 -----
 
-Release 1.2 is the walk-stall ECO on release 1.1's routed layout. ``make
-eco`` writes its views into ``build/walk_stall/handoff/``, and ``make
-handoff`` those of release 1.1 into ``build/mesolite_spr/handoff/``. The
-figures below are those of release 1.2 unless they name release 1.1.
+Release 1.3 has release 1.2's function and pins, built from synthesis on
+the branch ``release-1.3``. ``make handoff`` writes its views into
+``build/mesolite_spr/handoff/``. The figures below are those of release 1.3
+unless they name another release. The ``clk`` pin stays where releases 1.1
+and 1.2 have it. The main line moves it below the south member table, but
+no release has that position yet.
 
 ================================= ==============================================
 File                              Contents
@@ -104,18 +106,18 @@ Clock
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
 - Insertion delay from the ``clk`` pin to the registers, as a mean arrival
-  in the sign-off run of release 1.2: 386.9 ps at SS, 296.5 ps at TT and
-  247.3 ps at FF (release 1.1: 385.8, 295.7 and 246.6 ps). The top balances its own tree to these
-  figures. The timing views carry the same latency in their arcs.
-- The registers on port paths lie within 43.0 ps of their mean arrival
-  (43.3 ps in release 1.1),
-  which is what the port budgets count from.
-- Inside the block the register arrivals span 83.3 ps at SS and 48.1 ps at
+  in the sign-off run of release 1.3: 407.7 ps at SS, 314.2 ps at TT and
+  263.2 ps at FF (release 1.2: 386.9, 296.5 and 247.3 ps). The top balances
+  its own tree to these figures, which are 17 to 21 ps later than release
+  1.2's. The timing views carry the same latency in their arcs.
+- The registers on port paths lie within 37.7 ps of their mean arrival
+  (43.0 ps in release 1.2), which is what the port budgets count from.
+- Inside the block the register arrivals span 77.6 ps at SS and 53.3 ps at
   FF (own clock check, against budgets of 50 and 30 ps that are not met),
-  and the macros' clock pins are tapped 34.9 ps at SS and 20.7 ps at FF on
-  average before their channel registers, against 40 to 60 and 24 to 36 ps
-  (see the specification's clock budgets). Setup and hold pass at sign-off
-  at every corner with these arrivals.
+  and the macros' clock pins are tapped 45.3 ps at SS and 29.1 ps at FF on
+  average before the registers, against 48 to 60 and 28 to 36 ps (see the
+  specification's clock budgets). Setup and hold pass at sign-off at every
+  corner with these arrivals.
 
 Timing
 ------
@@ -136,11 +138,10 @@ Power
 
 - Supplies ``VDD`` (0.7 V nominal) and ``VSS``, on the M7 straps above.
 - The block's power at its workload, and its static IR drop with the grid fed
-  at its M7 straps, from the sign-off run of release 1.2: 125.0 mW at TT, of
-  which 100.2 mW the macros, and a worst static drop of 0.815% on VDD
-  (5.7 mV) and 0.90% on VSS (6.3 mV).
+  at its M7 straps, from the sign-off run of release 1.3: 125.0 mW at TT, of
+  which 100.2 mW the macros, and a worst static drop of 0.78% (5.4 mV).
 - The specification's limit of 3% per rail is shared between the levels,
-  since their drops add. The block's own drop leaves about 2.1% of the 3% to
+  since their drops add. The block's own drop leaves about 2.2% of the 3% to
   the top's grid and bumps.
 - The specification budgets the macros at 2.0 mW for each 256x128 macro and
   1.2 mW for each 256x64, 36.8 mW in all. The sign-off run took their power
@@ -161,12 +162,11 @@ Scan
 ----
 
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 1,833
-  flops in release 1.2 (1,831 and 1,832 in release 1.1, before the ECO's 14
-  new flops). The kit's scan flop has only an inverted output, so a chain of
+  flops in releases 1.2 and 1.3 (1,831 and 1,832 in release 1.1, before the
+  ECO's 14 new flops). The kit's scan flop has only an inverted output, so a chain of
   an odd number of flops inverts.
 - The chains are stitched in the clock tree's depth-first order after the
-  tree is built, so that neighbours share a clock leaf. The ECO's flops went
-  into the nearest link of a chain that was short of the balanced length. Each ends on a
+  tree is built, so that neighbours share a clock leaf. Each ends on a
   register that reset clears, so ``scan_out`` is known after reset in
   functional mode.
 - The order as built, from ``scan_in`` to ``scan_out``, is in
@@ -174,7 +174,7 @@ Scan
   hand-off netlist.
 - ``scan_en`` has a 400 ps budget and reaches every scan-enable and clock-gate
   test pin through its own buffer tree, up to 33 repeaters deep. Shift at
-  10 ns has +6.92 ns of setup slack.
+  10 ns has +7.75 ns of setup slack.
 
 What rests on estimates
 -----------------------
@@ -188,8 +188,9 @@ What rests on estimates
 Known limits
 ------------
 
-- The block has SIGNOFF PASS for releases 1.1 and 1.2 but is not signed
-  off in full, since the own clock tree check misses its budgets. The README
+- The block has SIGNOFF PASS for releases 1.1 and 1.2, and release 1.3's
+  result is in the release notes. None is signed off in full, since the own
+  clock tree check misses its budgets. The README
   and ``signoff/pending`` list what is open.
 - Traffic that reads one bank or one member-table macro in every cycle with
   changing rows can hold a migration walk for as long as it lasts. Random

@@ -1,7 +1,9 @@
 Release notes
 =============
 
-Releases 1.1 and 1.2 are built from commit 971f8df, where ``make signoff``
+Release 1.3 is built from commit 3fc17e9 on the branch ``release-1.3``, and
+its sign-off is SIGNOFF OPEN on two missed goals (below). Releases 1.1 and
+1.2 are built from commit 971f8df, where ``make signoff``
 rebuilds release 1.1 from synthesis and release 1.2 as an ECO on its routed
 database, and signs off both. They were signed off with only the limits file
 locked. The main line has since locked the testbench at release 1.2's bench,
@@ -15,6 +17,126 @@ The view check passed on both layouts, so every published checksum below
 repeats, the SPEFs included. The own scan-shift, four-state, SLVT, outline,
 floorplan and walk-gap checks passed, and the clock tree check failed on
 both with the figures given below.
+
+Release 1.3
+-----------
+
+Release 1.3 of Mesolite-SPR has release 1.2's function, with the walk-stall
+change in the RTL, and is the first release built from synthesis with it.
+Its layout uses release 1.2's clock tree. The clock distribution drawn from
+the floorplan, which was this release's aim, is on the main line: on its
+best trial it met the macro lead and, on another trial, the insertion
+budgets, but it missed setup margin and cost 3.8 mW more power than this
+tree, so the layout with the better sign-off result was released
+(``runs/clock_distribution.rst``).
+
+Build
+~~~~~
+
+Release 1.3 is built from commit 3fc17e9 on the branch ``release-1.3``,
+which is the main line's fold commit 2b5fda0 with release 1.3's goals, open
+items, view checksums and the own clock check's new macro-lead bands. ``make
+signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of it, with an empty
+build folder and the lock beside it, rebuilds it from synthesis, signs it
+off with ``--record`` and runs the own checks. The thread count must stay at
+7 for the views to repeat their checksums.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
+3fc17e9 (build/ an empty link under ``/var/cache``, the lock beside it,
+58 min) gave **SIGNOFF OPEN**: 27 checks passed, and the goals check is
+open on its two release goals, setup +5.241 ps against +10 ps and power
+125.02 mW against 123.5 mW, both listed in the branch's
+``signoff/pending``. Frozen, antenna, rebuilt, levels, faults and record
+were not applicable; record wrote 15 figures to ``runs/signoff.csv``. Hold
+is +10.1 ps at FF, shift setup +7.75 ns, clock-pin slew 44.9 ps at TT, port
+register skew 37.7 ps, IR drop 0.78% (5.4 mV), clock power 10.6 mW and
+leakage 3.07 mW. The own checks then passed but for the clock tree check,
+so make exited non-zero for that reason alone. The same figures came from
+an earlier build of the same commit's flow at 7 threads, whose view
+checksums the clean run repeated.
+
+Own checks
+~~~~~~~~~~
+
+============== ===============================================================================================================
+Check          Result on release 1.3
+============== ===============================================================================================================
+SLVT share     PASS, 28.0%
+Outline        PASS, 309.420 x 207.120 um, 1.49:1
+Clock tree     FAIL, span 77.6 ps at SS and 53.3 ps at FF, insertion max 478.4 and 308.3 ps, macro lead 45.3 and 29.1 ps; open
+Floorplan      PASS on the final DEF, eight chains of 1,833 flops
+Scan shift     PASS, eight chains
+Four-state     PASS on the RTL and the routed netlist
+Walk gap       PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``; fails on ``hot_bank`` as it must
+Hand-off views PASS against ``runs/views_1_3.sha256``
+============== ===============================================================================================================
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- The walk-stall change is in the RTL, the bench and ``design.json``, so the
+  layout is built from synthesis and not as an ECO. Function and timing at
+  the ports are those of release 1.2.
+- The ``clk`` pin and every other pin stay where release 1.2 has them.
+
+======================= ==================== ====================
+Figure                  Release 1.2          Release 1.3
+======================= ==================== ====================
+Setup at SS, ``func``   +1.8 ps              +5.2 ps
+Hold at FF              +11.4 ps             +10.1 ps
+Power at the workload   125.0 mW             125.0 mW
+Clock power             10.8 mW              10.6 mW
+Leakage                 3.05 mW              3.07 mW
+Register span SS / FF   83.3 / 48.1 ps       77.6 / 53.3 ps
+Latest register SS / FF 458.9 / 287.8 ps     478.4 / 308.3 ps
+Macro lead SS / FF      34.9 / 20.7 ps       45.3 / 29.1 ps
+Hold buffers            3,367                1,889
+SLVT share              26.5%                28.0%
+Placed cells            77,757               76,573
+Die                     309.312 x 207.120 um 309.420 x 207.120 um
+Global-route overflow   36 edges             33 edges
+======================= ==================== ====================
+
+The hold buffers fell with the fresh placement. The clock tree is release
+1.2's, so its budgets are still missed, the latest arrival by more than in
+release 1.2.
+
+Views
+~~~~~
+
+The views are in ``build/mesolite_spr/handoff/`` of the release build. None
+of them is committed. Checksums of the release run, also in
+``runs/views_1_3.sha256`` on the release branch:
+
+================================ ============ ================================================================
+File                             Size (bytes) sha256
+================================ ============ ================================================================
+``mesolite_spr.gds``             204,942,048  51284d4a122b0f5051930384b5f0fc59c21fc44c341c48b00f48dfe87bab48fa
+``mesolite_spr.lef``             3,998,406    629c667b5e6f876bc6c9d5d6a29f8cb9e084ac9dd2f334ef139238fbb68a60c5
+``mesolite_spr.v``               10,204,977   b4b06edbef44f3db16d8044fcb17f3470ff71941315db19bba3ccdbb8b0244cb
+``mesolite_spr_slow.lib``        626,440      a2b23a74d894075743f4ab28fc91ed17b764cb60bd572aafedc1920c8f2f48c0
+``mesolite_spr_typical.lib``     632,339      2b765ab88b6e74360d7ae7d58c2a4606b8769a955cc1eb3c0661b1c01144d1d3
+``mesolite_spr_fast.lib``        624,326      e4e25a8d61da4a2184e666956f30bd7a8b25e609eeb3a648c143154a33339d99
+``mesolite_spr_slow.spef``       224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
+``mesolite_spr_typical.spef``    224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
+``mesolite_spr_fast.spef``       224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
+``mesolite_spr_func.sdc``        58,895       8ab9cd8cee2f794ed5af9a9feda1a4c13ec5beaf07575208aaab8a09bf920744
+``mesolite_spr_shift.sdc``       58,855       30a5d94e216ed0eb549ff7b3b1c8b47232e4e6308a4a53056337622e6bcdd6ec
+``mesolite_spr_scan_chains.txt`` 732,769      232bab6a2b3efd501e7c03e741178b5db7021e98abeacd92752ed5e83cf398d0
+================================ ============ ================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Those of release 1.2, except that the layout is no longer an ECO.
+- The goals of release 1.3, setup of at least +10 ps and power of at most
+  123.5 mW, are missed (``signoff/pending``).
+- The two mutant survivors of release 1.2 are unchanged: both change
+  ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
+  other difference, and the port proofs ended undecided.
 
 Release 1.2
 -----------

@@ -47,6 +47,7 @@ clock trial 6 (slack)    2b5fda0  sign-off    -0.5     -0.6       +12.4      43 
 clock trial 8            2b5fda0  routed      -19.7    -898.0     n/a        265      0     n/a
 clock trial 10           2b5fda0  routed      +0.4     0          +10.5 FF   265      0     12,830 um2
 1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
+release_signoff (1.3)    2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -66,7 +67,9 @@ recovery stage on the routed release 1.2 database before fill, and
 ``clock_distribution.rst`` the release 1.2 tree by level and the trials of
 the drawn trunk (RTL 2b5fda0 is the folded walk-stall function; trial 5's
 scripts are those of commit 985b5ee, trial 10's those of commit d8d38ca,
-and the last row is commit 2b5fda0's flow, the build of release 1.3). Figures of the sign-off rows are the
+and the last two rows are commit 2b5fda0's flow, the build of release 1.3,
+first in a build folder of its own and then as ``make signoff`` on a clean
+clone of the branch commit 3fc17e9). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.
