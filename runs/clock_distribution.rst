@@ -172,8 +172,20 @@ Macro taps  10, 0.29 mW     10, 0.29 mW
 The trunk itself costs 0.5 mW. The clock gate copies cost 3.2 mW more:
 994 of the 1,045 are ICGx8DC in the database after the tree stage, though
 the stage sizes them x2, x4 or x8DC by their load, while the release 1.2
-tree keeps a mix of sizes. Where they are upsized was not found. The
-savings that the specification expected ("Clock tree") were not reached.
+tree keeps a mix of sizes. A copy of the tree stage stopped right after the
+builder shows where: after cloning, 598 copies are ICGx2, 339 ICGx4 and 108
+ICGx8DC, and after ``clock_tree_synthesis`` 964 are ICGx8DC, 21
+ICGx6p67DC, 41 ICGx5p33DC and 19 ICGx2p67DC. The builder sizes the gates
+that it finds below its roots. The savings that the specification expected
+("Clock tree") were not reached.
+
+Trial 11 set each copy back to the size of its load right after the
+builder (937 copies) and ran from the tree stage at 8 threads. Cell area
+fell from 12,830 to 12,213 um2, but the clock-pin slew at TT rose to
+106.5 ps on registers of a write-back queue entry (limit 60 ps), setup
+ended at -5.8 ps in the flow and global-route overflow at 63 edges. The
+small copies cannot drive their registers over the channel lengths that
+the builder sized them for. The change was not kept on the main line.
 
 Decision
 --------
@@ -190,8 +202,9 @@ Open
 - The drawn trunk's setup is +0.4 ps in the flow on trial 10, which was not
   signed off in full. Its spread from trial to trial (about 20 ps) is larger
   than what each change gained.
-- Clock gate copies end at ICGx8DC. Sizing them as the tree stage intends is
-  the first change for the power goal.
+- Clock gate copies end at ICGx8DC because the builder sizes them. Sizing
+  them back by their load broke the clock-pin slew (trial 11), so the
+  sizing must count the wire to the registers, or split the copies shorter.
 - The write-register skew trades the span and the FF insertion for setup.
   A finer delay step than the BUFx2's 21 ps would let it be smaller.
 - ``make trunk-rule`` fails on trial 10: 23 um of TAPER wire where the

@@ -46,6 +46,7 @@ clock trial 6            2b5fda0  routed      -0.5     -0.8       +12.4 FF   43 
 clock trial 6 (slack)    2b5fda0  sign-off    -0.5     -0.6       +12.4      43       n/a   n/a
 clock trial 8            2b5fda0  routed      -19.7    -898.0     n/a        265      0     n/a
 clock trial 10           2b5fda0  routed      +0.4     0          +10.5 FF   265      0     12,830 um2
+clock trial 11           2b5fda0  routed      -5.8     -49.3      +10.1 FF   63       0     12,213 um2
 1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 release_signoff (1.3)    2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============

@@ -85,8 +85,10 @@ Open, each with its record:
   drawn trunk met the insertion budgets on trial 6 and the FF span on trial
   8, but those trials missed setup, and its write-register skew, which
   brought setup to +0.4 ps, costs span and FF insertion.
-- The drawn trunk's power: its clock gate copies end at ICGx8DC, 3.2 mW over
-  the release 1.2 tree's, for a reason not yet found.
+- The drawn trunk's power: the tree builder sizes its clock gate copies up
+  to ICGx8DC, 3.2 mW over the release 1.2 tree's. Setting them back by their
+  load broke the clock-pin slew (trial 11), so the sizing must count the
+  wire to the registers.
 - `make trunk-rule` fails on the drawn trunk: 23 um of TAPER wire at the
   centre line's drivers and on the strip's column line.
 - Global-route overflow (33 edges on release 1.3, 265 on trial 10); detailed
