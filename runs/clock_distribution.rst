@@ -183,7 +183,10 @@ Trial 11 set each copy back to the size of its load right after the
 builder (937 copies) and ran from the tree stage at 8 threads. Cell area
 fell from 12,830 to 12,213 um2, but the clock-pin slew at TT rose to
 106.5 ps on registers of a write-back queue entry (limit 60 ps), setup
-ended at -5.8 ps in the flow and global-route overflow at 63 edges. The
+ended at -5.8 ps in the flow and global-route overflow at 63 edges.
+Sign-off's power (``--only power``) fell to 125.98 mW, with 11.9 mW of
+clock power against 14.5 mW in trial 10, so the gate sizes account for
+2.8 mW of the drawn trunk's excess. The
 small copies cannot drive their registers over the channel lengths that
 the builder sized them for. The change was not kept on the main line.
 

@@ -87,8 +87,8 @@ Open, each with its record:
   brought setup to +0.4 ps, costs span and FF insertion.
 - The drawn trunk's power: the tree builder sizes its clock gate copies up
   to ICGx8DC, 3.2 mW over the release 1.2 tree's. Setting them back by their
-  load broke the clock-pin slew (trial 11), so the sizing must count the
-  wire to the registers.
+  load gave 125.98 mW but broke the clock-pin slew (trial 11), so the sizing
+  must count the wire to the registers.
 - `make trunk-rule` fails on the drawn trunk: 23 um of TAPER wire at the
   centre line's drivers and on the strip's column line.
 - Global-route overflow (33 edges on release 1.3, 265 on trial 10); detailed
