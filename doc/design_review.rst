@@ -412,9 +412,11 @@ clock stage and the sign-off command's timing rules.
      - The band is set from FF, 28 to 36 ps at FF and 48 to 60 ps at SS,
        aiming at 54 ps; each pair's buffer stands at its macros.
      - Own clock check at both corners: the drawn trunk's trial 10 gives
-       50.7 ps at SS and 35.1 ps at FF, in the band; release 1.3's tree gives
-       45.3 and 29.1 ps, under the SS band (open). Sign-off hold at FF passes
-       on release 1.3 (release notes).
+       50.7 ps at SS and 35.1 ps at FF, in the band; release 1.3 gives 34.2
+       and 22.3 ps, under both bands (open), and a trial that aimed its taps
+       at 54 ps gave 58.9 and 36.1 ps but lost span and setup
+       (``runs/release_1_3_power.rst``, P4). Sign-off hold at FF passes on
+       release 1.3 (+10.1 ps, release notes).
    * - C5
      - A 10% cut of power does not follow from the changes named, and zero
        overflow has no change behind it.
@@ -422,8 +424,11 @@ clock stage and the sign-off command's timing rules.
      - Goal of 123.5 mW with the Vt recovery added; each saving's share is
        stated in the specification before the run. Overflow stays a pending
        item with its cause.
-     - Sign-off power and goals: release 1.3 125.0 mW, the drawn trunk's
-       trial 10 128.8 mW, both over the goal (open); the Vt recovery ran in
-       the drawn trunk's flow (SLVT 13.2%); overflow 33 edges on release
-       1.3 and 265 on trial 10
+     - Sign-off power and goals on release 1.3: 122.54 mW, under the goal,
+       with the clock gates sized by slew and HB delay cells (2.2 mW of clock
+       power against 2.2 mW expected) and the Vt recovery (0.42 mW, 0.18 mW
+       of it leakage); shares measured by the power report's groups
+       (``runs/release_1_3_power.rst``). The drawn trunk's trial 10 gave
+       128.8 mW. Overflow 44 edges on release 1.3 and 265 on trial 10, a
+       pending item
 

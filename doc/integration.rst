@@ -106,18 +106,22 @@ Clock
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
 - Insertion delay from the ``clk`` pin to the registers, as a mean arrival
-  in the sign-off run of release 1.3: 407.7 ps at SS, 314.2 ps at TT and
-  263.2 ps at FF (release 1.2: 386.9, 296.5 and 247.3 ps). The top balances
-  its own tree to these figures, which are 17 to 21 ps later than release
-  1.2's. The timing views carry the same latency in their arcs.
-- The registers on port paths lie within 37.7 ps of their mean arrival
-  (43.0 ps in release 1.2), which is what the port budgets count from.
-- Inside the block the register arrivals span 77.6 ps at SS and 53.3 ps at
-  FF (own clock check, against budgets of 50 and 30 ps that are not met),
-  and the macros' clock pins are tapped 45.3 ps at SS and 29.1 ps at FF on
-  average before the registers, against 48 to 60 and 28 to 36 ps (see the
-  specification's clock budgets). Setup and hold pass at sign-off at every
-  corner with these arrivals.
+  in the sign-off run of release 1.3: 409.5 ps at SS, 313.7 ps at TT and
+  261.2 ps at FF (release 1.2: 386.9, 296.5 and 247.3 ps). The top balances
+  its own tree to these figures. The timing views carry the same latency in
+  their arcs.
+- The registers on port paths lie within 18.0 ps of their mean arrival at
+  SS and 23.1 ps at FF (43.0 ps in release 1.2), which is what the port
+  budgets count from.
+- Inside the block the register arrivals span 91.9 ps at SS and 67.0 ps at
+  FF (own clock check, against budgets of 50 and 30 ps that are not met).
+  21 ps of the span is a deliberate skew: the bank channels' write
+  registers are clocked that much after the balance target. The macros'
+  clock pins arrive 34.2 ps at SS and 22.3 ps at FF before the registers'
+  mean, against 48 to 60 and 28 to 36 ps (see the specification's clock
+  budgets). Setup and hold pass at sign-off at every corner with these
+  arrivals.
+- The ``clk`` pin stays where release 1.2 has it.
 
 Timing
 ------

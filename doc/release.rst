@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.3 is built from commit 3fc17e9 on the branch ``release-1.3``, and
-its sign-off is SIGNOFF OPEN on two missed goals (below). Releases 1.1 and
+Release 1.3 is built from commit 8f44ae7 on the branch ``release-1.3``, and
+its sign-off is SIGNOFF PASS with both release goals met (below). Releases 1.1 and
 1.2 are built from commit 971f8df, where ``make signoff``
 rebuilds release 1.1 from synthesis and release 1.2 as an ECO on its routed
 database, and signs off both. They were signed off with only the limits file
@@ -23,40 +23,44 @@ Release 1.3
 
 Release 1.3 of Mesolite-SPR has release 1.2's function, with the walk-stall
 change in the RTL, and is the first release built from synthesis with it.
-Its layout uses release 1.2's clock tree. The clock distribution drawn from
-the floorplan, which was this release's aim, is on the main line: on its
-best trial it met the macro lead and, on another trial, the insertion
-budgets, but it missed setup margin and cost 3.8 mW more power than this
+Its layout uses release 1.2's clock tree with four changes that bring setup
+and power within the release's goals: clock gates sized by the slew at
+their loads, HB delay cells in the latency balance, the bank channels'
+write registers clocked 21 ps after the others, and a larger ECO margin
+with a Vt recovery stage after it. The clock distribution drawn from the
+floorplan, which was this release's aim, is on the main line: on its best
+trial it met the macro lead and, on another trial, the insertion budgets,
+but it missed setup margin and cost 3.8 mW more power than the release 1.2
 tree, so the layout with the better sign-off result was released
 (``runs/clock_distribution.rst``).
 
 Build
 ~~~~~
 
-Release 1.3 is built from commit 3fc17e9 on the branch ``release-1.3``,
-which is the main line's fold commit 2b5fda0 with release 1.3's goals, open
-items, view checksums and the own clock check's new macro-lead bands. ``make
-signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of it, with an empty
-build folder and the lock beside it, rebuilds it from synthesis, signs it
-off with ``--record`` and runs the own checks. The thread count must stay at
-7 for the views to repeat their checksums.
+Release 1.3 is built from commit 8f44ae7 on the branch ``release-1.3``.
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of it, with an
+empty build folder and the lock beside it, rebuilds it from synthesis,
+signs it off with ``--record`` and runs the own checks. The thread count
+must stay at 7 for the views to repeat their checksums. A first build of
+release 1.3 from commit 3fc17e9 signed off OPEN on both goals (setup +5.241
+ps, power 125.02 mW); it is superseded, and its view checksums are kept in
+``runs/views_1_3_first.sha256``.
 
 Sign-off
 ~~~~~~~~
 
 ``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
-3fc17e9 (build/ an empty link under ``/var/cache``, the lock beside it,
-58 min) gave **SIGNOFF OPEN**: 27 checks passed, and the goals check is
-open on its two release goals, setup +5.241 ps against +10 ps and power
-125.02 mW against 123.5 mW, both listed in the branch's
-``signoff/pending``. Frozen, antenna, rebuilt, levels, faults and record
-were not applicable; record wrote 15 figures to ``runs/signoff.csv``. Hold
-is +10.1 ps at FF, shift setup +7.75 ns, clock-pin slew 44.9 ps at TT, port
-register skew 37.7 ps, IR drop 0.78% (5.4 mV), clock power 10.6 mW and
-leakage 3.07 mW. The own checks then passed but for the clock tree check,
-so make exited non-zero for that reason alone. The same figures came from
-an earlier build of the same commit's flow at 7 threads, whose view
-checksums the clean run repeated.
+8f44ae7 (build/ an empty link under ``/var/cache``, the lock beside it,
+82 min) gave **SIGNOFF PASS**: 28 checks passed, and the goals check
+passed on both release goals, setup +11.17 ps against +10 ps and power
+122.54 mW against 123.5 mW. Frozen, antenna, rebuilt, levels, faults and record were not applicable; record wrote
+15 figures to ``runs/signoff.csv``. Hold is +10.1 ps at FF, shift
+setup +7.77 ns, clock-pin slew 41.7 ps at TT, port register skew
+18.0 ps at SS in ``func``, IR drop 1.11% on VDD (7.8 mV) and 1.04% on VSS, clock power 8.7 mW and
+leakage 2.86 mW. The own checks then passed but for the clock tree check,
+so make exited non-zero for that reason alone. The layout is the one of
+trial P3 in ``runs/release_1_3_power.rst``, which the clean run repeated
+stage for stage.
 
 Own checks
 ~~~~~~~~~~
@@ -64,9 +68,9 @@ Own checks
 ============== ===============================================================================================================
 Check          Result on release 1.3
 ============== ===============================================================================================================
-SLVT share     PASS, 28.0%
+SLVT share     PASS, 11.2%
 Outline        PASS, 309.420 x 207.120 um, 1.49:1
-Clock tree     FAIL, span 77.6 ps at SS and 53.3 ps at FF, insertion max 478.4 and 308.3 ps, macro lead 45.3 and 29.1 ps; open
+Clock tree     FAIL, span 91.9 ps at SS and 67.0 ps at FF, insertion max 493.8 and 319.2 ps, macro lead 34.2 and 22.3 ps; open
 Floorplan      PASS on the final DEF, eight chains of 1,833 flops
 Scan shift     PASS, eight chains
 Four-state     PASS on the RTL and the routed netlist
@@ -81,28 +85,40 @@ Changes since 1.2
   layout is built from synthesis and not as an ECO. Function and timing at
   the ports are those of release 1.2.
 - The ``clk`` pin and every other pin stay where release 1.2 has them.
+- Each clock gate and gate copy is set, once the tree is built, to the
+  smallest size whose loads see at most 45 ps of slew at SS on the router's
+  estimate. DC gates fell from about 630 to 234.
+- The latency balance uses the one delay cell closest to each branch's room
+  (BUFx2, HB1xp67, HB2xp67 or HB3xp67), 931 cells against 1,219 BUFx2.
+- The clock gates of the bank channels' write registers aim 21 ps past the
+  balance target. Those registers end the longest paths and feed only the
+  macros.
+- The routed ECO keeps 12 ps of setup margin over three rounds, and a Vt
+  recovery stage then swaps SLVT cells with slack to spare for LVT (16,161
+  swaps) by master alone.
 
 ======================= ==================== ====================
 Figure                  Release 1.2          Release 1.3
 ======================= ==================== ====================
-Setup at SS, ``func``   +1.8 ps              +5.2 ps
+Setup at SS, ``func``   +1.8 ps              +11.2 ps
 Hold at FF              +11.4 ps             +10.1 ps
-Power at the workload   125.0 mW             125.0 mW
-Clock power             10.8 mW              10.6 mW
-Leakage                 3.05 mW              3.07 mW
-Register span SS / FF   83.3 / 48.1 ps       77.6 / 53.3 ps
-Latest register SS / FF 458.9 / 287.8 ps     478.4 / 308.3 ps
-Macro lead SS / FF      34.9 / 20.7 ps       45.3 / 29.1 ps
-Hold buffers            3,367                1,889
-SLVT share              26.5%                28.0%
-Placed cells            77,757               76,573
+Power at the workload   125.0 mW             122.5 mW
+Clock power             10.8 mW              8.7 mW
+Leakage                 3.05 mW              2.86 mW
+Register span SS / FF   83.3 / 48.1 ps       91.9 / 67.0 ps
+Latest register SS / FF 458.9 / 287.8 ps     493.8 / 319.2 ps
+Macro lead SS / FF      34.9 / 20.7 ps       34.2 / 22.3 ps
+Hold buffers            3,367                3,140
+SLVT share              26.5%                11.2%
+Placed cells            77,757               76,124
+Cell area               12,493 um2           12,212 um2
 Die                     309.312 x 207.120 um 309.420 x 207.120 um
-Global-route overflow   36 edges             33 edges
+Global-route overflow   36 edges             44 edges
 ======================= ==================== ====================
 
-The hold buffers fell with the fresh placement. The clock tree is release
-1.2's, so its budgets are still missed, the latest arrival by more than in
-release 1.2.
+The power split by group and the trials behind each change are in
+``runs/release_1_3_power.rst``. The write registers' skew is what the setup
+goal costs in the clock budgets: without it the span is 70.0 / 46.5 ps.
 
 Views
 ~~~~~
@@ -114,26 +130,27 @@ of them is committed. Checksums of the release run, also in
 ================================ ============ ================================================================
 File                             Size (bytes) sha256
 ================================ ============ ================================================================
-``mesolite_spr.gds``             204,942,048  51284d4a122b0f5051930384b5f0fc59c21fc44c341c48b00f48dfe87bab48fa
-``mesolite_spr.lef``             3,998,406    629c667b5e6f876bc6c9d5d6a29f8cb9e084ac9dd2f334ef139238fbb68a60c5
-``mesolite_spr.v``               10,204,977   b4b06edbef44f3db16d8044fcb17f3470ff71941315db19bba3ccdbb8b0244cb
-``mesolite_spr_slow.lib``        626,440      a2b23a74d894075743f4ab28fc91ed17b764cb60bd572aafedc1920c8f2f48c0
-``mesolite_spr_typical.lib``     632,339      2b765ab88b6e74360d7ae7d58c2a4606b8769a955cc1eb3c0661b1c01144d1d3
-``mesolite_spr_fast.lib``        624,326      e4e25a8d61da4a2184e666956f30bd7a8b25e609eeb3a648c143154a33339d99
-``mesolite_spr_slow.spef``       224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
-``mesolite_spr_typical.spef``    224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
-``mesolite_spr_fast.spef``       224,080,701  bc2e4ec1a427cba965229021da10992c3e6d637ddfeb0dd21974a9261edd6d79
+``mesolite_spr.gds``             204,870,646  8e18b95effd795e9db359e4268c1529c5f200a0f4bb82c9a35093184e90283e0
+``mesolite_spr.lef``             3,934,311    15ba34328055376f3b14a1c801e5bd8e9ce53760f26d19cb2b33a9bcbfb706f8
+``mesolite_spr.v``               10,135,314   1df9ec65468d4fbcd8abab9ea817be9c340801c79da83c49ab59add62d0a5be9
+``mesolite_spr_slow.lib``        627,778      6e4b638bb9926f69be188560f36e5831f542d6895f95da25bf75a1e407b65a9a
+``mesolite_spr_typical.lib``     635,835      997f5289af498a7c1b4a1444ade0ab2857077447a87e028e704946e9437c84f2
+``mesolite_spr_fast.lib``        624,579      0bd86a6e6133b748e4863c050eeebfe2062019837180bf0fabdc55a9e97bcf4a
+``mesolite_spr_slow.spef``       222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
+``mesolite_spr_typical.spef``    222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
+``mesolite_spr_fast.spef``       222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
 ``mesolite_spr_func.sdc``        58,895       8ab9cd8cee2f794ed5af9a9feda1a4c13ec5beaf07575208aaab8a09bf920744
 ``mesolite_spr_shift.sdc``       58,855       30a5d94e216ed0eb549ff7b3b1c8b47232e4e6308a4a53056337622e6bcdd6ec
-``mesolite_spr_scan_chains.txt`` 732,769      232bab6a2b3efd501e7c03e741178b5db7021e98abeacd92752ed5e83cf398d0
+``mesolite_spr_scan_chains.txt`` 732,769      fef3cc3a92d1e391f3f99eca68e49f71bbe6502a2eda1fc1677e1252e8f52fbf
 ================================ ============ ================================================================
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - Those of release 1.2, except that the layout is no longer an ECO.
-- The goals of release 1.3, setup of at least +10 ps and power of at most
-  123.5 mW, are missed (``signoff/pending``).
+- The clock budgets of the specification are missed further than in the
+  first build: the register span, the latest register and the macro lead
+  (``signoff/pending``).
 - The two mutant survivors of release 1.2 are unchanged: both change
   ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
   other difference, and the port proofs ended undecided.

@@ -585,6 +585,18 @@ setup margin and power against it (release notes, "Release 1.3").
   goal asks of release 1.2's 125.0 mW. Measured on the best trial, power
   rose to 128.8 mW instead, most of it in clock gate copies that ended at
   the largest size (the run record of the clock distribution).
+- Release 1.3 is built on the branch ``release-1.3`` with release 1.2's
+  tree and four changes. Each clock gate is set, once the tree is built, to
+  the smallest size whose loads see at most 45 ps of slew at SS. The balance
+  uses the one delay cell closest to each branch's room (BUFx2 or HB1xp67
+  to HB3xp67). The bank channels' write registers are clocked 21 ps after
+  the target. The ECO keeps 12 ps of setup margin and the Vt recovery
+  follows it. Before those runs the branch's specification expected about
+  1.2 mW from the gate sizing, 1.0 mW from the delay cells, 0.15 mW from
+  the Vt recovery and a cost of 0.1 to 0.3 mW for the margin. Measured at
+  the workload, clock power fell by 2.2 mW with the first two together and
+  the Vt recovery with the margin took 0.42 mW, so release 1.3 signs off at
+  122.54 mW (the run record of release 1.3's power).
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.

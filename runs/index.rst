@@ -48,7 +48,12 @@ clock trial 8            2b5fda0  routed      -19.7    -898.0     n/a        265
 clock trial 10           2b5fda0  routed      +0.4     0          +10.5 FF   265      0     12,830 um2
 clock trial 11           2b5fda0  routed      -5.8     -49.3      +10.1 FF   63       0     12,213 um2
 1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
-release_signoff (1.3)    2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
+release_signoff (1.3a)   2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
+power P1 (ECO, Vt)       2b5fda0  sign-off    +3.9     0          +10.2      33       n/a   12,439 um2
+power P2 (gates, HB)     2b5fda0  sign-off    +0.3     0          +10.0      38       n/a   12,433 um2
+power P3 (write skew)    2b5fda0  sign-off    +11.2    0          +10.1      44       n/a   12,212 um2
+power P4 (macro taps)    2b5fda0  routed      +9.8     0          +10.0 FF   40       0     12,273 um2
+release_signoff (1.3)    2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -70,7 +75,12 @@ the drawn trunk (RTL 2b5fda0 is the folded walk-stall function; trial 5's
 scripts are those of commit 985b5ee, trial 10's those of commit d8d38ca,
 and the last two rows are commit 2b5fda0's flow, the build of release 1.3,
 first in a build folder of its own and then as ``make signoff`` on a clean
-clone of the branch commit 3fc17e9). Figures of the sign-off rows are the
+clone of the branch commit 3fc17e9, the first build of release 1.3).
+``release_1_3_power.rst`` has the trials P1 to P4 of the second build, run
+from that build's detailed placement with the branch's scripts up to commit
+8f44ae7, and its ``make signoff`` on a clean clone of 8f44ae7, whose layout
+is P3's; sign-off ran ``--only slack,power,clocks,electrical`` on P1 to
+P3. Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

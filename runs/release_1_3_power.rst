@@ -1,0 +1,153 @@
+Release 1.3, second build: clock power and setup margin
+======================================================
+
+The first build of release 1.3 (commit ``3fc17e9``, release 1.2's tree on the
+folded RTL) signed off OPEN on its two goals: setup at SS in ``func`` +5.2
+ps against +10 ps, and 125.0 mW at the workload against 123.5 mW. This
+record holds the four trials that led to the second build, each run from the
+first build's detailed placement (its ``3_4_detail_place.odb``, from the
+clean-clone run at 7 threads) through the tree, routing, the ECO and the Vt
+recovery, at 7 threads, followed by ``signoff run --only
+slack,power,clocks,electrical`` into a folder of its own. The own clock
+check (``scripts/clock_tree.tcl``) ran on each trial's final DEF and the
+flow's extraction.
+
+Where the power goes
+--------------------
+
+Of the first build's 125.0 mW, 100.2 mW are the macros: 63.4 mW from their
+Liberty views, almost all of it clock-pin power that does not depend on the
+workload, and 36.8 mW that the limits file adds for each instance. That
+leaves 24.8 mW for the standard cells, and the 1.5 mW that the goal asks for
+must come from there. The sign-off command's per-instance power
+(``power/instances.tsv``), grouped by instance name and cell:
+
+============================== ======== ======== ======== ========
+Group (mW, workload, TT)       First    P1       P2       P3
+============================== ======== ======== ======== ========
+Balance cells (``clkbal_*``)   3.49     3.49     1.62     2.32
+Tree builder and macro taps    5.04     5.04     5.10     4.80
+Clock gates and copies         2.08     2.08     1.66     1.61
+Registers                      5.90     5.90     5.91     5.93
+Other logic and repair         8.09     7.67     7.98     7.46
+Hold buffers (``hold*``)       0.21     0.21     0.19     0.21
+Macros, Liberty                63.41    63.41    63.40    63.40
+Macros, limits file            36.80    36.80    36.80    36.80
+**Total (sign-off)**           125.02   124.60   122.66   122.54
+Clock power (sign-off)         10.61    10.61    8.39     8.72
+Leakage (sign-off)             3.07     2.89     2.89     2.86
+============================== ======== ======== ======== ========
+
+In the first build, 1,219 BUFx2 balance buffers took 3.49 mW, more than the
+specification's estimate of about 1.0 mW. Most of them (745 of 975 chains)
+stood alone in front of one cell, and 392 of those cells were ICGx8DC
+copies. The DC clock gates take 6.4 fF at their clock pin against 2.35 fF
+for ICGx2 to ICGx5 (Liberty, SLVT), on the ungated clock, and 615 of the
+976 gates and copies were ICGx8DC although the tree builder had put leaf
+buffers behind most of them (one such copy drove five loads).
+
+Trials
+------
+
+======= ======================================= ========= ========= ========= ======= ===== ====== ========
+Trial   Change (cumulative)                     Flow WNS  Sign-off  Power     Hold    SLVT  Over-  Cell
+                                                (ps)      WNS (ps)  (mW)      buffers share flow   area um2
+======= ======================================= ========= ========= ========= ======= ===== ====== ========
+First   release 1.2 tree, ECO margin 5, 2 rds   n/a       +5.2      125.02    1,889   28.0% 33     n/a
+P1      ECO margin 12 ps, 3 rounds; Vt recovery +6.4      +3.9      124.60    1,895   12.1% 33     12,439
+P2      gate sizing by slew; HB delay cells     +0.8      +0.3      122.66    2,023   12.2% 38     12,433
+P3      write registers' clock 21 ps later      +12.0     +11.2     122.54    3,140   11.2% 44     12,212
+P4      macro taps aim at 54 ps, move up a lvl  +9.8      not run   not run   1,892   10.6% 40     12,273
+======= ======================================= ========= ========= ========= ======= ===== ====== ========
+
+Own clock check, SS / FF (span, latest register, macro lead; the
+specification's budgets are 50 / 30, 450 / 270 and 48 to 60 / 28 to 36 ps):
+
+======= =============== =============== ===============
+Trial   Span (ps)       Latest (ps)     Macro lead (ps)
+======= =============== =============== ===============
+First   77.6 / 53.3     478.4 / 308.3   45.3 / 29.1
+P1      78.0 / 53.3     478.8 / 308.3   45.2 / 29.1
+P2      70.0 / 46.5     480.2 / 306.0   39.9 / 24.8
+P3      91.9 / 67.0     493.8 / 319.2   34.2 / 22.3
+P4      124.5 / 77.3    530.8 / 331.6   58.9 / 36.1
+======= =============== =============== ===============
+
+Hold at FF was +10.0 to +10.2 ps at sign-off on P1 to P3, and the clocks
+and electrical checks passed on all three (clock-pin slew at TT 44.9, 39.1
+and 41.7 ps against 60; port skew at most 31 ps against 44.5).
+
+- **P1** takes the main line's ECO margin (12 ps over three rounds) and its
+  Vt recovery stage. The ECO stopped at +5.95 ps: setup repair reported that
+  further steps gained less than they cost at the area price for slack that
+  placement stores in the database. The Vt recovery swapped 12,175 SLVT cells for LVT and kept
+  setup at +6.4 ps; leakage at SS with default activity fell from 5.35 to
+  4.46 mW. At the workload the standard cells lost 0.42 mW, 0.18 mW of it
+  leakage. Sign-off setup fell to +3.9 ps, within the trial-to-trial spread.
+- **P2** sizes every clock gate, once the tree is built, to the smallest of
+  ICGx2 to ICGx8DC whose loads see at most 45 ps of slew at SS on the
+  router's estimate, and balances with the delay cell closest to each
+  branch's room (BUFx2, HB1xp67, HB2xp67, HB3xp67, SLVT). DC gates fell from
+  about 630 to 234, and the balance from 1,219 cells to 683 (569 BUFx2, 70
+  HB1xp67, 23 HB2xp67, 21 HB3xp67). Clock power fell by 2.22 mW, against
+  the 2.2 mW that the specification expected of both changes together
+  (1.2 mW for the gates, 1.0 mW for the delay cells); the split between them
+  was not measured, since they ran together. The register span fell to 70.0
+  / 46.5 ps. Setup fell to +0.3 ps at sign-off: the worst paths were the
+  input ports into the receiver registers and the write paths into the bank
+  channels, and the ECO stopped short as in P1.
+- **P3** lets the balance aim the clock gates of the bank channels' write
+  registers 21 ps past the common target, as the main line does in its ECO.
+  Those registers end the write paths across the die and feed only the
+  macros. The ECO then reached its 12 ps margin (+12.2 ps), and sign-off
+  read +11.2 ps, meeting the goal of +10 ps. The skew costs the span 21.9 /
+  20.5 ps and the latest register 13.6 / 13.2 ps against P2, and hold
+  buffers rose to 3,140. Power is 122.54 mW, under the goal of 123.5 mW.
+- **P4** aims the macro taps at the mean of all registers less 54 ps (the
+  own check's definition) and lets a late pair take the next tree level up
+  with delay cells back to the goal. The lead came into the SS band (58.9
+  ps) and just over the FF one (36.1 ps), and hold buffers fell to 1,892,
+  but the taps' wires on the upper tree nets delayed the registers below
+  them: the span rose to 124.5 ps and the latest register to 530.8 ps, and
+  the flow's setup ended at +9.8 ps. Bank 4's and 5's macros, on one tap
+  net, read 400 ps on the router's estimate and 448 to 458 ps on the
+  extraction. P4 was not signed off and not kept.
+
+Decision
+--------
+
+P3 meets both goals of release 1.3 and passes every check that it ran, so
+the second build of release 1.3 is P3's code (commit ``8f44ae7`` on the
+branch ``release-1.3``, with its view checksums in
+``runs/views_1_3.sha256``). Its clock budgets are further from the
+specification than the first build's, the write registers' skew being the
+price of the setup goal, and stay open in ``signoff/pending``.
+
+Release run
+-----------
+
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
+8f44ae7 (build/ an empty link under ``/var/cache``, the lock beside it, 82
+min) rebuilt the layout stage for stage (the detailed placement and the tree
+stage's database had the same checksums as the trials') and gave:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS in ``func`` is +11.17 ps, hold at FF +10.06 ps, power 122.54
+mW, IR drop 1.11% on VDD, and the view check repeated every checksum of
+``runs/views_1_3.sha256``. Every own check passed but the clock tree check,
+with P3's figures above.
+
+What was not done
+-----------------
+
+- The split of P2's saving between the gate sizing and the delay cells was
+  not measured.
+- The trials ran once each at 7 threads; trials of one design spread by up
+  to about 20 ps of setup from run to run, so P1's and P2's setup losses are
+  not attributed to their changes.
+- P4's tap move was not combined with a tap on a lower net of its own, which
+  is what its span loss points to.

@@ -13,27 +13,32 @@ leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 ![The main line's drawn clock trunk over the floorplan](doc/images/clock.png)
 
 The first picture is the placement of the release 1.3 layout (commit
-3fc17e9 on the branch `release-1.3`, drawn by `make readme-picture`'s
-floorplan rule): the front-end strip, the spine and the eight bank and two
-member-table channels between the 20 macros. The second is the main line's
-drawn clock trunk (trial 10, commit d8d38ca, `make clock-picture`): the root
-from the `clk` pin below the south member table up to the spine, the centre
-and column lines along it, and a line to each of the 18 taps. The release
-1.2 picture with the ECO's cells in red is `doc/images/layout_1_2.png`.
+8f44ae7 on the branch `release-1.3`, drawn by `make readme-picture` on the
+clean clone of the release run): the front-end strip, the spine and the
+eight bank and two member-table channels between the 20 macros. The second
+is the main line's drawn clock trunk (trial 10, commit d8d38ca, `make
+clock-picture`): the root from the `clk` pin below the south member table up
+to the spine, the centre and column lines along it, and a line to each of
+the 18 taps. The release 1.2 picture with the ECO's cells in red is
+`doc/images/layout_1_2.png`.
 
 ## Status
 
 **Release 1.3** (`doc/release.rst`) is release 1.2's function with the
-walk-stall change folded into the RTL, built from synthesis with release
-1.2's clock tree, from commit 3fc17e9 on the branch `release-1.3`. `make signoff THREADS=7
-SIGNOFF_JOBS=8` as one command on a clean clone of 3fc17e9 (build/ an empty
-link, the lock beside it, 58 min) gave **SIGNOFF OPEN**: 27 checks passed,
-and only its two goals are open. The view check passed, so the published
-checksums repeat.
-The own clock check fails on it, as on releases 1.1 and 1.2, and its two
-goals, setup of at least +10 ps and power of at most 123.5 mW, are missed,
-so it is not signed off in full. `signoff/pending` on the branch lists every
-open item with its figure.
+walk-stall change folded into the RTL, built from synthesis on release 1.2's
+clock tree with the clock gates sized by slew, HB delay cells in the
+balance, the bank channels' write registers clocked 21 ps late, a 12 ps ECO
+margin and a Vt recovery stage, from commit 8f44ae7 on the branch
+`release-1.3` (`runs/release_1_3_power.rst`). `make signoff THREADS=7
+SIGNOFF_JOBS=8` as one command on a clean clone of 8f44ae7 (build/ an empty
+link, the lock beside it, 82 min) gave **SIGNOFF PASS** with `--record`: 28
+checks passed, both release goals among them (setup +11.17 ps, power 122.54
+mW), and the view check repeated every published checksum. The own checks
+passed but for the clock tree check (span, latest register and macro lead,
+below), so make exited non-zero for that reason alone and the release is
+not signed off in full. CI passed on a clean clone of 8f44ae7 (12 min 15 s
+at 4 threads, empty HOME). The first build of release 1.3 (commit 3fc17e9,
+SIGNOFF OPEN on both goals) is superseded.
 
 **The main line** builds the drawn clock distribution of the specification's
 "Clock tree" section: `clk` on the south edge below the south member table,
@@ -56,42 +61,41 @@ re-running their sign-off needs the lock of that day. `make signoff
 THREADS=8 SIGNOFF_JOBS=8` on a clean clone of 971f8df (2 h 17 min) gave
 SIGNOFF PASS for both, and the own clock tree check failed on both.
 
-| Target | Specification | Release 1.2 (f550101) | Release 1.3 (3fc17e9) | Main line, trial 10 (d8d38ca) | Run |
+| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7) | Main line, trial 10 (d8d38ca) | Run |
 |---|---|---|---|---|---|
-| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +5.2 ps, shift +7.75 ns | +0.4 ps (flow) | sign-off |
+| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +0.4 ps (flow) | sign-off |
 | Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.5 ps at FF (flow) | sign-off |
-| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 125.0 mW | 128.8 mW | sign-off |
-| Clock power | reported | 10.8 mW | 10.6 mW | 14.5 mW | sign-off |
-| Clock-pin slew | 60 ps at TT | 47.1 ps | 44.9 ps | 44.5 ps (flow) | sign-off clocks |
-| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 77.6 / 53.3 ps | 77.7 / 52.8 ps | own check |
-| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 478.4 / 308.3 ps | 447.5 / 292.2 ps | own check |
-| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 45.3 / 29.1 ps | 50.7 / 35.1 ps | own check |
-| Hold buffers | reported | 3,367 | 1,889 | 1,620 | flow report |
-| SLVT | at most 35% of cells | 26.5% | 28.0% | 13.2% | own check |
-| Global-route overflow | pending item | 36 edges | 33 edges | 265 edges | flow report |
-| IR drop | 3% per rail | 0.90% VSS | 0.78% | not run | sign-off |
+| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 128.8 mW | sign-off |
+| Clock power | reported | 10.8 mW | 8.7 mW | 14.5 mW | sign-off |
+| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.5 ps (flow) | sign-off clocks |
+| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 77.7 / 52.8 ps | own check |
+| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 447.5 / 292.2 ps | own check |
+| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 50.7 / 35.1 ps | own check |
+| Hold buffers | reported | 3,367 | 3,140 | 1,620 | flow report |
+| SLVT | at most 35% of cells | 26.5% | 11.2% | 13.2% | own check |
+| Global-route overflow | pending item | 36 edges | 44 edges | 265 edges | flow report |
+| IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | not run | sign-off |
 | Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,064.7 um2 | sign-off goals, own check |
 | Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
-| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,573 placed | 47,345 synthesized, 78,250 placed | sign-off size, flow report |
+| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 78,250 placed | sign-off size, flow report |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
 
 Open, each with its record:
 
-- Release 1.3's goals: setup +5.2 ps against +10 ps and power 125.0 mW
-  against 123.5 mW. The drawn trunk did worse on both.
-- The clock budgets of the specification: no layout meets all of them. The
-  drawn trunk met the insertion budgets on trial 6 and the FF span on trial
-  8, but those trials missed setup, and its write-register skew, which
-  brought setup to +0.4 ps, costs span and FF insertion.
-- The drawn trunk's power: the tree builder sizes its clock gate copies up
-  to ICGx8DC, 3.2 mW over the release 1.2 tree's. Setting them back by their
-  load gave 125.98 mW but broke the clock-pin slew (trial 11), so the sizing
-  must count the wire to the registers.
+- The clock budgets of the specification: no layout meets all of them.
+  Release 1.3's write-register skew, which brought setup over its goal,
+  costs 21 ps of span. The drawn trunk met the insertion budgets on trial 6
+  and the FF span on trial 8, but those trials missed setup.
+- The drawn trunk's goals: its best trial has +0.4 ps in the flow and 128.8
+  mW. The tree builder sizes its clock gate copies up to ICGx8DC. Sizing
+  each gate by the slew at its loads, as release 1.3 does, is being tried
+  on the main line (trial 12); setting them back by their load broke the
+  clock-pin slew (trial 11).
 - `make trunk-rule` fails on the drawn trunk: 23 um of TAPER wire at the
   centre line's drivers and on the strip's column line.
-- Global-route overflow (33 edges on release 1.3, 265 on trial 10); detailed
+- Global-route overflow (44 edges on release 1.3, 265 on trial 10); detailed
   routing is clean.
 - The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
   in the newest-copy select, member-table 0's chip enable stuck at 1) change
