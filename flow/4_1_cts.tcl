@@ -310,6 +310,36 @@ foreach inst [$block getInsts] {
 puts "leaf buffers moved to their loads: $moved"
 legalize
 
+# GATE SIZING
+# A copy was sized by its registers, but the tree builder sizes the gates it finds below the taps
+# up to ICGx8DC, and the DC gates take 6.4 fF at CLK against 2.35 fF for ICGx2 to ICGx5. Each
+# gate takes the smallest size whose loads see at most clock_gate_slew at SS on the router's
+# estimate, before the balance measures the arrivals.
+clock_wires
+set gate_sizes [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^ICGx[0-9a-zA-Z]+(_ASAP7_75t_\w+)$} $name -> suffix]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set pins [list [timing_pin [$inst findITerm GCLK]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [timing_pin $iterm]
+    }
+  }
+  foreach size $clock_gate_sizes {
+    set master [[ord::get_db] findMaster "ICG$size$suffix"]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$slew <= $clock_gate_slew} break
+  }
+  dict incr gate_sizes [[$inst getMaster] getName]
+}
+puts "clock gate sizes: $gate_sizes"
+legalize
+
 # LATENCY BALANCE
 # The tree builder leaves the register arrivals about 100 ps apart, the branches behind clock gates
 # against the free ones (flow/clock_balance.tcl). The target is common to all taps, so that the

@@ -108,6 +108,8 @@ set clock_leaf_reach 20.0      ;# leaf buffer to the middle of its loads, in um
 set clock_gate_reach 40.0      ;# largest span of the registers behind one clock gate, in um
 set clock_gate_sinks 64        ;# most registers behind one clock gate
 set clock_gate_min_sinks 4     ;# fewest registers behind a copy of a clock gate
+set clock_gate_sizes {x2 x3 x4 x5 x5p33DC x6p67DC x8DC}  ;# smallest first, once the tree is built
+set clock_gate_slew 45.0       ;# at SS on the router's estimate, about 35 ps at typical against the limit of 60
 set clock_gate_vt SL           ;# copies drive their registers straight, like the tree's leaves
 set balance_buffer BUFx2_ASAP7_75t_SL
 set balance_step 21.0          ;# median slow-corner delay that one such buffer adds
