@@ -552,6 +552,11 @@ setup margin and power against it (release notes, "Release 1.3").
   nearest tap, and the tree builder builds one subtree for each tap. The
   gate copies are SLVT and drive their registers straight, which the
   builder counts when it balances the gates against the free registers.
+- Once the builder is done, each gate and gate copy is set to the smallest
+  size whose loads see at most 45 ps of slew at SS on the router's
+  estimate. The builder sizes the copies below the taps up to ICGx8DC,
+  whose clock pin takes 6.4 fF against 2.35 fF for ICGx2 to ICGx5, on the
+  ungated clock.
 - The flow then balances the latest register of every branch below the
   taps to one target, a high quantile of all register arrivals, with delay
   buffers in front of the branch's driving cell, on the router's estimate.

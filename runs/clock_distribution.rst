@@ -117,14 +117,15 @@ Trial    Change                                          Span SS/FF  Latest SS/F
 9        whole steps, write skew 21 ps, macro lead again n/a         n/a           n/a         -0.1       n/a
 9b       as 9, write skew 42 ps (6 threads)              n/a         n/a           n/a         -6.7       n/a
 10       as 9, three ECO rounds                          77.7 / 52.8 447.5 / 292.2 50.7 / 35.1 +0.4       128.8 (so)
+12       as 10, gates sized by the slew at their loads   65.7 / 41.7 438.9 / 282.2 52.4 / 36.1 +2.6 (so)  126.0 (so)
 1.2 tree commit 2b5fda0, release 1.2 tree, folded RTL    77.6 / 53.3 478.4 / 308.3 45.3 / 29.1 +5.2 (so)  125.0 (so)
 ======== =============================================== =========== ============= =========== ========== ==========
 
 Times are in ps and power in mW at the workload. The clock figures are the
 own clock check on the flow's extraction, setup the flow's, and "(so)" marks
 the sign-off command's figure (``--only timing`` on trial 6, ``--only
-power`` on trial 10, a full run on the last row). Trials 6 to 10 ran at 8
-threads, the last row at 7.
+power`` on trial 10, ``--only slack,power,electrical`` on trial 12, a full
+run on the last row). Trials 6 to 12 ran at 8 threads, the last row at 7.
 
 - Trial 6 failed sign-off on two counts: setup -0.507 ps on 2 of 32,754
   endpoints, and clock-pin slew of up to 137.5 ps at TT on 14 pins. Those
@@ -189,6 +190,22 @@ clock power against 14.5 mW in trial 10, so the gate sizes account for
 2.8 mW of the drawn trunk's excess. The
 small copies cannot drive their registers over the channel lengths that
 the builder sized them for. The change was not kept on the main line.
+
+Trial 12 sizes every clock gate and copy once the tree is built, before the
+balance, to the smallest of ICGx2 to ICGx8DC whose loads see at most 45 ps
+of slew at SS on the router's estimate, as release 1.3 does on its branch
+(``runs/release_1_3_power.rst``). It ran from the tree stage at 8 threads (commit 3cdd526).
+The sizes came out as 271 ICGx2, 179 ICGx3, 207 ICGx4, 107 ICGx5, 48
+ICGx5p33DC, 94 ICGx6p67DC and 139 ICGx8DC. Sign-off (``--only
+slack,power,electrical``) read setup +2.6 ps, hold +10.8 ps at FF and 126.04
+mW with 12.0 mW of clock power, 2.7 mW under trial 10, and the flow's
+clock-pin slew stayed at 44.9 ps at TT. The register span fell to 65.7 /
+41.7 ps, the latest register met 450 ps at SS (438.9 ps), and global-route
+overflow fell to 30 edges from 265. Hold buffers fell to 1,486. The
+change is kept on the main line, and ``runs/views_trunk.sha256`` holds
+trial 12's view checksums. Besides those sign-off checks, only the own
+clock check and ``make trunk-rule`` (still failing on 4 of 27 nets) were
+run on it; sign-off's clocks check and a full sign-off were not.
 
 Decision
 --------

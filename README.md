@@ -45,14 +45,14 @@ SIGNOFF OPEN on both goals) is superseded.
 a trunk of LVT lines to 18 taps with a legal wide rule, one builder subtree
 per tap, a balance on the router's estimate and again on the extraction in
 the ECO, a one-step skew on the bank channels' write registers, and the
-macro pairs on their region's tap. Its best routed trial (trial 10, flow
-extraction) has setup +0.4 ps, a macro lead of 50.7 / 35.1 ps at SS / FF
-within the bands, a register span of 77.7 / 52.8 ps, a latest arrival of
-447.5 / 292.2 ps, 1,620 hold buffers and 13.2% SLVT, and sign-off measured
-its power at 128.8 mW. It was not signed off in full and is not released
-(`runs/clock_distribution.rst`). Its view checksums are in
-`runs/views_trunk.sha256`. CI passed on a clean clone of commit c7d1b08
-(7 min 54 s at 4 threads, empty HOME).
+macro pairs on their region's tap. Its latest routed trial (trial 12, which also sizes each clock gate by
+the slew at its loads) has setup +2.6 ps and 126.04 mW at sign-off (`--only
+slack,power,electrical`), a register span of 65.7 / 41.7 ps, a latest
+arrival of 438.9 / 282.2 ps, a macro lead of 52.4 / 36.1 ps at SS / FF,
+1,486 hold buffers, 11.9% SLVT and 30 overflow edges. It was not signed off
+in full and is not released (`runs/clock_distribution.rst`). Its view
+checksums are in `runs/views_trunk.sha256`. CI passed on a clean clone of
+commit c7d1b08 (7 min 54 s at 4 threads, empty HOME).
 
 Releases 1.1 and 1.2 are built from commit 971f8df, where `make signoff`
 rebuilds both, release 1.2 as a functional ECO on release 1.1's routed
@@ -61,23 +61,23 @@ re-running their sign-off needs the lock of that day. `make signoff
 THREADS=8 SIGNOFF_JOBS=8` on a clean clone of 971f8df (2 h 17 min) gave
 SIGNOFF PASS for both, and the own clock tree check failed on both.
 
-| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7) | Main line, trial 10 (d8d38ca) | Run |
+| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7) | Main line, trial 12 (3cdd526) | Run |
 |---|---|---|---|---|---|
-| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +0.4 ps (flow) | sign-off |
-| Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.5 ps at FF (flow) | sign-off |
-| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 128.8 mW | sign-off |
-| Clock power | reported | 10.8 mW | 8.7 mW | 14.5 mW | sign-off |
-| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.5 ps (flow) | sign-off clocks |
-| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 77.7 / 52.8 ps | own check |
-| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 447.5 / 292.2 ps | own check |
-| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 50.7 / 35.1 ps | own check |
-| Hold buffers | reported | 3,367 | 3,140 | 1,620 | flow report |
-| SLVT | at most 35% of cells | 26.5% | 11.2% | 13.2% | own check |
-| Global-route overflow | pending item | 36 edges | 44 edges | 265 edges | flow report |
+| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +2.6 ps | sign-off |
+| Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.8 ps at FF | sign-off |
+| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 126.0 mW | sign-off |
+| Clock power | reported | 10.8 mW | 8.7 mW | 12.0 mW | sign-off |
+| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.9 ps (flow) | sign-off clocks |
+| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 65.7 / 41.7 ps | own check |
+| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 438.9 / 282.2 ps | own check |
+| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 52.4 / 36.1 ps | own check |
+| Hold buffers | reported | 3,367 | 3,140 | 1,486 | flow report |
+| SLVT | at most 35% of cells | 26.5% | 11.2% | 11.9% | own check |
+| Global-route overflow | pending item | 36 edges | 44 edges | 30 edges | flow report |
 | IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | not run | sign-off |
 | Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,064.7 um2 | sign-off goals, own check |
 | Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
-| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 78,250 placed | sign-off size, flow report |
+| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 76,084 placed (flow) | sign-off size, flow report |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
@@ -88,11 +88,9 @@ Open, each with its record:
   Release 1.3's write-register skew, which brought setup over its goal,
   costs 21 ps of span. The drawn trunk met the insertion budgets on trial 6
   and the FF span on trial 8, but those trials missed setup.
-- The drawn trunk's goals: its best trial has +0.4 ps in the flow and 128.8
-  mW. The tree builder sizes its clock gate copies up to ICGx8DC. Sizing
-  each gate by the slew at its loads, as release 1.3 does, is being tried
-  on the main line (trial 12); setting them back by their load broke the
-  clock-pin slew (trial 11).
+- The drawn trunk's goals: trial 12 has +2.6 ps and 126.04 mW at sign-off.
+  Sizing each clock gate by the slew at its loads saved 2.7 mW there; the
+  HB delay cells of release 1.3's balance are not yet on the main line.
 - `make trunk-rule` fails on the drawn trunk: 23 um of TAPER wire at the
   centre line's drivers and on the strip's column line.
 - Global-route overflow (44 edges on release 1.3, 265 on trial 10); detailed
