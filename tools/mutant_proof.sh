@@ -2,16 +2,19 @@
 set -euo pipefail
 
 # Exit 0 means proved, 1 a difference found, 2 no answer or a failed step.
+# Options after the third argument go to scripts/mutant_miter.py (--unread, --differ).
 patch_file=${1:?mutant patch under tests/mutants}
 work=${2:-build/checks/mutant_proof}
 source_dir=${3:-.}
-unread=${4:-}
-conflicts=${MUTANT_PROOF_CONFLICTS:-10000}
-seconds=${MUTANT_PROOF_SECONDS:-2400}
+if [ $# -ge 3 ]; then shift 3; else set --; fi
+seconds=${MUTANT_PROOF_SECONDS:-1800}
+frames=${MUTANT_PROOF_FRAMES:-40}
 mkdir -p "$work"
 work=$(realpath "$work")
 source_dir=$(realpath "$source_dir")
 patch_file=$(realpath "$patch_file")
+lemma_file=${patch_file%.patch}_lemmas.sv
+[ -f "$lemma_file" ] || lemma_file=
 
 # MUTATED COPY
 rm -rf "$work/mutant"
@@ -24,7 +27,7 @@ cp -r "$source_dir/rtl" "$work/mutant/rtl"
 for side in original mutant; do
   rtl_dir="$source_dir/rtl"
   [ "$side" = mutant ] && rtl_dir="$work/mutant/rtl"
-  files="$rtl_dir/mesolite_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/mesolite_pkg.sv$' | tr '\n' ' ')"
+  files="$rtl_dir/mesolite_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/mesolite_pkg.sv$' | tr '\n' ' ') $lemma_file"
   cat > "$work/$side.ys" <<SCRIPT
 read_verilog -lib $source_dir/tests/mutants/proof_boxes.v
 read_slang --top mesolite_spr --single-unit --ignore-timing --ignore-assertions $files
@@ -41,11 +44,17 @@ SCRIPT
   yosys -q -l "$work/$side.log" "$work/$side.ys" > /dev/null || { echo "mutant_proof: reading the $side RTL failed, see $work/$side.log"; exit 2; }
 done
 
-# MITER
-# A macro whose chip enable the mutant changes gets a free word in each copy after an idle edge.
-python3 "$source_dir/scripts/mutant_miter.py" ${unread:+--unread "$unread"} "$work/original.json" "$work/mutant.json" -o "$work/miter.json" || exit 2
-cat > "$work/miter.ys" <<SCRIPT
-read_json $work/miter.json
+# MITERS
+# The shared miter keeps one register for both copies wherever the names agree, except for
+# the registers named by --differ, and checks the next states of every shared register.
+# The plain miter keeps two whole copies and serves only to confirm a difference.
+for kind in shared plain; do
+  share=
+  [ "$kind" = shared ] && share=--share
+  python3 "$source_dir/scripts/mutant_miter.py" $share "$@" "$work/original.json" "$work/mutant.json" \
+    -o "$work/$kind.json" > "$work/$kind.txt" || { cat "$work/$kind.txt"; exit 2; }
+  cat > "$work/$kind.ys" <<SCRIPT
+read_json $work/$kind.json
 hierarchy -top miter
 check -assert
 techmap
@@ -55,27 +64,41 @@ setundef -undriven -zero
 setundef -init -zero
 aigmap
 opt_clean
-write_aiger -zinit -map $work/miter.map $work/miter.aig
+write_aiger -zinit -map $work/$kind.map $work/$kind.aig
 SCRIPT
-yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null || { echo "mutant_proof: the miter failed, see $work/miter.log"; exit 2; }
+  yosys -q -l "$work/$kind.log" "$work/$kind.ys" > /dev/null 2>&1 || { echo "mutant_proof: the $kind miter failed, see $work/$kind.log"; exit 2; }
+done
+grep -v "^miter: lemma" "$work/shared.txt"
 
 # PROOF
-# Register correspondence with a high conflict limit merges the two copies wherever they agree,
-# and property-directed reachability then works on what is left.
+# Induction over one cycle on the shared miter: every output is low in the reset state, and
+# low in the next cycle of any state where all are low. Each lemma is one of those outputs.
 log="$work/proof.log"
 start=$SECONDS
 status=0
-timeout "$seconds" yosys-abc -c "read_aiger $work/miter.aig; print_stats; &get; &scorr -C $conflicts; &put; print_stats; pdr -T $((seconds - 600)); write_cex -n $work/difference.cex" \
-  > "$log" 2>&1 || status=$?
-sed 's/\x1b\[[0-9;]*m//g' "$log" | grep -E "i/o =|Property|asserted|Reached|timeout|Timeout" | grep -v "^ *[0-9]* :"
-echo "mutant_proof: $(basename "$patch_file" .patch), $((SECONDS - start)) s in the prover"
-if grep -q "Property proved" "$log"; then
+timeout "$seconds" yosys-abc -c "read_aiger $work/shared.aig; print_stats; orpos; bmc3 -F 1" > "$log" 2>&1 || status=$?
+if grep -q "No output asserted in 1 frames" "$log"; then
+  timeout "$seconds" yosys-abc -c "read_aiger $work/shared.aig; orpos; ind -F 2 -v" >> "$log" 2>&1 || status=$?
+fi
+sed 's/\x1b\[[0-9;]*m//g' "$log" | grep -E "i/o =|asserted|No output|Networks are|Completed" | grep -v "^ *[0-9]* :"
+if grep -q "No output asserted in 1 frames" "$log" && grep -q "Networks are equivalent" "$log"; then
+  echo "mutant_proof: $(basename "$patch_file" .patch), $((SECONDS - start)) s in the prover"
   echo "mutant_proof: PASS, the ports agree in every cycle, rsp_data wherever rsp_valid is high"
   exit 0
 fi
-if grep -q "was asserted in frame" "$log"; then
+
+# DIFFERENCE SEARCH
+# Only the plain miter's port output counts as a difference.
+left=$((seconds - (SECONDS - start)))
+[ "$left" -lt 60 ] && left=60
+status=0
+timeout "$((left + 60))" yosys-abc -c "read_aiger $work/plain.aig; &get; &cone -O 0; &put; print_stats; bmc3 -F $frames -T $left; write_cex -n $work/difference.cex" \
+  > "$work/search.log" 2>&1 || status=$?
+sed 's/\x1b\[[0-9;]*m//g' "$work/search.log" | grep -E "i/o =|asserted|No output|Reached|timeout" | grep -v "^ *[0-9]* :"
+echo "mutant_proof: $(basename "$patch_file" .patch), $((SECONDS - start)) s in the prover"
+if grep -q "was asserted in frame" "$work/search.log"; then
   echo "mutant_proof: FAIL, the copies differ at a port or a macro pin, see $work/difference.cex"
   exit 1
 fi
-echo "mutant_proof: no answer (prover exit $status), see $log"
+echo "mutant_proof: no answer (prover exit $status), the induction did not close and no difference was found in $frames cycles, see $log and $work/search.log"
 exit 2

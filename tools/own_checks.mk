@@ -35,14 +35,28 @@ walk-gap-bad:
 # The two control survivors of the sign-off draw change rsp_data only in cycles with rsp_valid
 # low, which the interface leaves free, so no bench can catch them. mutant-digests shows that
 # difference in a bench run while every defined output agrees. mutant-proofs compares the ports in
-# functional mode with rsp_data masked by rsp_valid; it has not yet reached a proof (exit 2).
+# functional mode with rsp_data masked by rsp_valid. The mutant keeps its own copy only of the
+# registers named by --differ, every other register is shared and checked at its next state, and
+# the lemmas of tests/mutants/*_lemmas.sv close the induction. sram_valid_stuck is proved by
+# induction over one cycle (251 to 289 s in the prover). chip_enable_stuck has no lemmas yet
+# and ends as no answer (exit 2). mutant-proofs-bad must find the difference of rsp_valid_stuck.
 MUTANT_SOURCE ?= .
+CHIP_ENABLE_CHANNEL = 'member_table[0].table_macros.macro_channel[0]'
 
-.PHONY: mutant-proofs mutant-digests
+.PHONY: mutant-proofs mutant-proofs-bad mutant-digests
 mutant-proofs:
-	bash tools/mutant_proof.sh tests/mutants/sram_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_sram_valid $(MUTANT_SOURCE)
+	bash tools/mutant_proof.sh tests/mutants/sram_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_sram_valid $(MUTANT_SOURCE) \
+	  --differ core.lookup_newest.copy_row --differ core.lookup_match.match_row --differ core.match_op \
+	  --differ update_data --differ rsp_data
 	bash tools/mutant_proof.sh tests/mutants/chip_enable_stuck.patch $(CHECKS_DIR)/mutant_proof_chip_enable $(MUTANT_SOURCE) \
-	  'member_table[0].table_macros.macro_channel[0]'
+	  --unread $(CHIP_ENABLE_CHANNEL) --differ $(CHIP_ENABLE_CHANNEL) --differ core.lookup_match.held_word \
+	  --differ core.match_op --differ update_data --differ rsp_data
+
+mutant-proofs-bad:
+	@status=0; bash tools/mutant_proof.sh tests/mutants/rsp_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_bad $(MUTANT_SOURCE) \
+	  --differ rsp_data || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "mutant-proofs-bad: the proof found the difference, as it must"; \
+	  else echo "mutant-proofs-bad: FAIL, exit $$status on rsp_valid_stuck where 1 was expected"; exit 1; fi
 
 mutant-digests:
 	bash tools/mutant_digest.sh tests/mutants/sram_valid_stuck.patch bubbles 8 $(CHECKS_DIR)/mutant_digest_sram_valid $(MUTANT_SOURCE)
