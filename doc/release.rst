@@ -153,7 +153,9 @@ Known weaknesses
   (``signoff/pending``).
 - The two mutant survivors of release 1.2 are unchanged: both change
   ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
-  other difference, and the port proofs ended undecided.
+  other difference. On the main line, after this release, the port proof
+  of the newest-copy mutant was completed; the chip-enable mutant's proof
+  still ends with no answer.
 
 Release 1.2
 -----------

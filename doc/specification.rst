@@ -801,7 +801,9 @@ free.
   read a row. The register is used only in the cycle after a load decision,
   and an operation valid at READ was valid at SRAM, where both designs load
   the same row. The extra load reaches only the MATCH fields of an empty slot,
-  and through them ``rsp_data`` while ``rsp_valid`` is low.
+  and through them ``rsp_data`` while ``rsp_valid`` is low. A reset also loads
+  the MATCH row from the copy, so that row can differ until its next load, but
+  no stage takes it before then.
 - Member-table 0's macro 0 chip enable stuck at 1 reads that macro in every
   cycle and reloads its read register. The lookup lane and the cursor take the
   register only in the cycle after their own read, which the mutant makes too,
@@ -815,8 +817,41 @@ free.
 Every result, credit and event agrees, and ``rsp_data`` differs while
 ``rsp_valid`` is low, so no proof at the ports can hold. ``make
 mutant-proofs`` compares the ports with ``rsp_data`` masked by ``rsp_valid``
-and the macros compared at their pins. It has found no difference but has not
-yet completed a proof for either mutant, so both rest on the reasoning above.
+and the macros compared at their pins.
+
+A miter of two whole copies never closed an induction, because one register
+that may differ breaks the correspondence of every register behind it, and
+the design's loops reach every register from the lookup lane. The proof
+therefore lets the mutant share each register of the original except those
+that the reasoning above allows to differ, and checks every shared register
+at its next state. A proof of this miter holds for the two whole copies too,
+since they agree until the first cycle in which such a check fails. The
+reasoning is written as lemmas bound into the RTL for the proof only
+(``tests/mutants/*_lemmas.sv``). Each lemma is an output of the miter and is
+proved in the same induction as the ports, never assumed. A difference counts
+only when a bounded search of the two whole copies finds it at a port or a
+macro pin.
+
+=============================== =============================== ===========================
+Mutant                          Registers kept in each copy     Result
+=============================== =============================== ===========================
+``sram_valid_stuck``            copy register, MATCH row,       Proved by induction over
+                                MATCH fields, result word       one cycle in 251 to 289 s
+``chip_enable_stuck``           channel 0 of member table 0,    No answer, no lemmas yet
+                                held words, MATCH fields,
+                                result word
+``rsp_valid_stuck``, bad input  result word                     Difference in cycle 1
+=============================== =============================== ===========================
+
+The lemmas of the first mutant state that valid lane ops read their row when
+their kind needs it, that the copy register and the MATCH row are equal
+wherever a stage takes them, and that the MATCH fields and the result word
+are equal in valid slots. The second mutant needs the same for the member
+read register and the held words, and also for the cursor. A group fetched
+from macro 0 returns three cycles later from the same table only if no
+MIGRATE starts a walk while a fetch is in flight, which ties the walk state,
+the hash stage and every lane stage together. Those lemmas are not written,
+so the chip-enable mutant still rests on the reasoning above.
 
 Release 1.2 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~

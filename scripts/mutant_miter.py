@@ -14,6 +14,8 @@ RESULT_DATA = "rsp_data"
 RESET = "rst_n"
 RESET_CYCLES = 4
 SCAN_ENABLE = "scan_en"
+SAME_LEMMA = "lemma_same_"
+NEVER_LEMMA = "lemma_never_"
 
 
 class Builder:
@@ -21,6 +23,7 @@ class Builder:
         self.next_bit = 2
         self.cells = {}
         self.ports = {}
+        self.netnames = {}
 
     def bits(self, width):
         first = self.next_bit
@@ -69,8 +72,23 @@ def load(path):
     return modules[tops[0] if tops else next(iter(modules))]
 
 
-def add_copy(builder, module, shared, clock):
-    """Renumbers one copy's bits into the miter. Top inputs map to the shared bits."""
+def register_names(module):
+    """Net names of each bit, sorted, so that both copies call a register bit by one name."""
+    names = {}
+    for name, net in sorted(module["netnames"].items()):
+        if name.startswith("$"):
+            continue
+        for index, old in enumerate(net["bits"]):
+            if isinstance(old, int):
+                names.setdefault(old, []).append(f"{name}[{index}]")
+    return names
+
+
+def add_copy(builder, module, shared, clock, prefix, reference=None, differ=()):
+    """Renumbers one copy's bits into the miter. Top inputs map to the shared bits.
+
+    With a reference, a register bit of the same name shares the reference's register
+    unless its name contains one of differ, and its next state is returned for a check."""
     mapping = {}
     for name, port in module["ports"].items():
         if port["direction"] == "input":
@@ -86,6 +104,21 @@ def add_copy(builder, module, shared, clock):
     def bus(bits):
         return [bit(old) for old in bits]
 
+    # Shared registers
+    names = register_names(module)
+    shared_bits = set()
+    for cell in module["cells"].values():
+        if cell["type"] != "$dff" or reference is None:
+            continue
+        for old in cell["connections"]["Q"]:
+            aliases = names.get(old, [])
+            if not aliases or aliases[0] not in reference:
+                continue
+            if any(part in alias for alias in aliases for part in differ):
+                continue
+            mapping[old] = reference[aliases[0]][0]
+            shared_bits.add(old)
+
     # Clock gates become enables of the registers behind them
     gate_enable = {}
     for name, cell in module["cells"].items():
@@ -96,6 +129,8 @@ def add_copy(builder, module, shared, clock):
             gate_enable[pins["GCLK"][0]] = builder.binary("$or", pins["ENA"], pins["SE"])
 
     macros = {}
+    registers = {}
+    checks = []
     for name, cell in module["cells"].items():
         pins = {pin: bus(bits) for pin, bits in cell["connections"].items()}
         kind = cell["type"]
@@ -107,22 +142,48 @@ def add_copy(builder, module, shared, clock):
         if kind.startswith("$") and "CLK" in pins:
             if kind != "$dff":
                 sys.exit(f"{name}: register type {kind} is not expected after dffunmap")
+            enable = None
             if pins["CLK"] != clock:
                 enable = gate_enable.get(pins["CLK"][0])
                 if enable is None:
                     sys.exit(f"{name}: register on a clock that is neither {CLOCK} nor a clock gate's")
-                parameters = dict(cell["parameters"], EN_POLARITY=1)
-                inputs = {"CLK": clock, "D": pins["D"], "EN": enable}
-                builder.cell("$dffe", parameters, inputs, {"Q": pins["Q"]})
-                continue
-        elif not kind.startswith("$"):
+            old_q = cell["connections"]["Q"]
+            kept = [index for index, old in enumerate(old_q) if old not in shared_bits]
+            if kept:
+                inputs = {"CLK": clock, "D": [pins["D"][index] for index in kept]}
+                parameters = {"CLK_POLARITY": 1, "WIDTH": len(kept)}
+                if enable is not None:
+                    inputs["EN"] = enable
+                    parameters["EN_POLARITY"] = 1
+                builder.cell("$dffe" if enable else "$dff", parameters, inputs,
+                             {"Q": [pins["Q"][index] for index in kept]})
+            next_state = pins["D"]
+            if enable is not None:
+                next_state = builder.bits(len(old_q))
+                builder.mux(enable, pins["Q"], pins["D"], next_state)
+            for index, old in enumerate(old_q):
+                if old in shared_bits:
+                    checks.append((reference[names[old][0]][1], next_state[index], names[old][0]))
+                elif old in names:
+                    registers[names[old][0]] = (pins["Q"][index], next_state[index])
+            continue
+        if not kind.startswith("$"):
             sys.exit(f"{name}: instance of {kind} is not expected")
         directions = cell["port_directions"]
         builder.cell(kind, cell["parameters"],
                      {pin: bits for pin, bits in pins.items() if directions[pin] == "input"},
                      {pin: bits for pin, bits in pins.items() if directions[pin] != "input"})
     outputs = {name: bus(port["bits"]) for name, port in module["ports"].items() if port["direction"] == "output"}
-    return outputs, macros
+
+    # Net names, so that latches map back to the RTL, and the lemmas
+    lemmas = {}
+    for name, net in module["netnames"].items():
+        if name.startswith("$") or not all(isinstance(old, int) and old in mapping for old in net["bits"]):
+            continue
+        builder.netnames[f"{prefix}.{name}"] = {"hide_name": 0, "bits": bus(net["bits"]), "attributes": {}}
+        if name.split(".")[-1].startswith((SAME_LEMMA, NEVER_LEMMA)):
+            lemmas[name] = bus(net["bits"])
+    return outputs, macros, lemmas, registers, checks
 
 
 def main():
@@ -134,6 +195,10 @@ def main():
     parser.add_argument("--unread", action="append", default=[],
                         help="part of a macro's instance name whose copies get their own word after an idle cycle")
     parser.add_argument("--terms", action="store_true", help="one output for each compared term")
+    parser.add_argument("--share", action="store_true",
+                        help="the mutant shares every register of the original's name, checked at its next state")
+    parser.add_argument("--differ", action="append", default=[],
+                        help="part of a register name that keeps a register in each copy under --share")
     arguments = parser.parse_args()
 
     original, mutant = load(arguments.original), load(arguments.mutant)
@@ -156,10 +221,13 @@ def main():
         started = builder.register(started, clock)
     shared[RESET] = builder.both(shared[RESET], started)
 
-    copies = [add_copy(builder, module, shared, clock) for module in (original, mutant)]
-    (outputs_a, macros_a), (outputs_b, macros_b) = copies
+    outputs_a, macros_a, lemmas_a, registers, _ = add_copy(builder, original, shared, clock, "original")
+    reference = registers if arguments.share else None
+    outputs_b, macros_b, lemmas_b, _, checks = add_copy(builder, mutant, shared, clock, "mutant", reference, arguments.differ)
     if outputs_a.keys() != outputs_b.keys() or macros_a.keys() != macros_b.keys():
         sys.exit("the two copies have different ports or macros")
+    if lemmas_a.keys() != lemmas_b.keys():
+        sys.exit("the two copies have different lemmas")
 
     # PORTS
     terms = []
@@ -200,8 +268,29 @@ def main():
             builder.port(f"bad{number}", "output", term)
     else:
         builder.port("bad", "output", builder.any_of(terms))
+
+    # SHARED REGISTERS
+    # The two copies agree until the first edge at which a shared register's next states differ,
+    # so a proof that no check ever fails also holds for the miter of two whole copies.
+    if checks and arguments.terms:
+        builder.port("shared", "output", builder.binary("$xor", [a for a, _, _ in checks], [b for _, b, _ in checks], len(checks)))
+        with open(f"{arguments.output}.shared", "w") as names:
+            names.writelines(f"{index} {name}\n" for index, (_, _, name) in enumerate(checks))
+    elif checks:
+        builder.port("shared", "output", builder.differ([a for a, _, _ in checks], [b for _, b, _ in checks]))
+    print(f"miter: {len(checks)} register bits shared, {sum(len(bits) for bits in lemmas_a.values())} lemma bits")
+
+    # LEMMAS
+    # Each lemma is an output of its own, so the induction that proves the ports also proves it.
+    for number, name in enumerate(sorted(lemmas_a)):
+        if name.split(".")[-1].startswith(SAME_LEMMA):
+            violated = builder.differ(lemmas_a[name], lemmas_b[name])
+        else:
+            violated = builder.any_of([lemmas_a[name], lemmas_b[name]])
+        builder.port(f"lemma{number}", "output", violated)
+        print(f"miter: lemma{number} {name}")
     # One net for each cell output, since the reader names only what it is given
-    netnames = {}
+    netnames = dict(builder.netnames)
     for cell in builder.cells.values():
         for pin, bits in cell["connections"].items():
             if cell["port_directions"][pin] == "output":

@@ -98,10 +98,12 @@ Open, each with its record:
 - The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
   in the newest-copy select, member-table 0's chip enable stuck at 1) change
   `rsp_data` only while `rsp_valid` is low, which the interface leaves free,
-  so no test can catch them. `make mutant-digests` shows every result,
-  credit and event equal; `make mutant-proofs` ended undecided on both, so
-  the claim rests on the reasoning in the specification. The digest check
-  has not yet been seen to fail on a mutant that changes a result.
+  so no test can catch them. `make mutant-proofs` proves the first equal at
+  the ports with `rsp_data` masked by `rsp_valid` (induction with lemmas, 284
+  s in the prover) and fails as it must on a mutant that changes
+  `rsp_valid` (`make mutant-proofs-bad`). The chip-enable mutant ends with
+  no answer: its lemmas, which need the walk protocol, are not written, so
+  it rests on the reasoning in the specification.
 - The spine-centre logic has no placement region (`runs/spine_placement.rst`).
 - Equivalence is proved in functional mode only, and in sign-off's rtl check
   27 of 46,599 compare points (the CRC bits of the hash register) rest on
