@@ -207,6 +207,77 @@ trial 12's view checksums. Besides those sign-off checks, only the own
 clock check and ``make trunk-rule`` (still failing on 4 of 27 nets) were
 run on it; sign-off's clocks check and a full sign-off were not.
 
+Trials 13 to 19
+---------------
+
+Trials 13 to 19 ran at 8 threads from the tree stage of trial 12, or from
+the ECO where only the ECO changed, on the branch ``trial13`` (commit
+2e4d6d5). The flow ran to the end in 16 to 18 minutes, so each trial was
+judged on the own clock check and the flow's setup on the extraction of the
+finished layout. Sign-off was not run on any of them.
+
+======== =============================================== =========== ============= =========== ========== ============
+Trial    Change                                          Span SS/FF  Latest SS/FF  Lead SS/FF  Setup SS   Hold buffers
+======== =============================================== =========== ============= =========== ========== ============
+12       as kept on the main line                        65.7 / 41.7 438.9 / 282.2 52.4 / 36.1 +4.5       1,486
+13       HB delay cells in the balance and the ECO       89.2 / 58.7 463.3 / 298.0 44.6 / 30.7 -2.2       1,581
+14       HB cells only in front of loads up to 3 fF;     70.1 / 47.2 449.7 / 291.9 47.2 / 32.3 -8.4       1,490
+         short trunk lines at default width
+15       each padded branch measured again, its last     56.1 / 38.7 420.1 / 272.3 51.3 / 34.8 -20.3      782
+         cell swapped for a faster one or removed while
+         it ends more than 3 ps past its target
+16       (ECO only) early branches below the write       55.6 / 38.6 420.3 / 272.2 51.3 / n/a  -20.5      782
+         gates padded to the skewed target
+17       BUFx4 as the last, fastest step of the fit      56.5 / 39.7 420.3 / 273.4 51.5 / 35.0 -23.7      783
+18       (ECO only) write gates may end 8 ps past their  57.1 / 39.7 421.4 / 273.4 50.2 / 35.0 -20.1      787
+         skewed target
+19       tree stage's rounds allow half a step past the  61.1 / 40.4 440.6 / 287.5 49.6 / 33.6 -33.6      1,586
+         target, as their rounding does
+======== =============================================== =========== ============= =========== ========== ============
+
+Setup is the flow's worst slack at SS in ``func``; trial 12's row is its
+repeat on this session's build, which gave the same layout. Trial 17 built
+the same tree as trial 15, since its faster step was never kept there.
+
+- Trial 13 put release 1.3's HB cells into the balance, and the write
+  registers reached 463 ps. In the extraction an HB1xp67 in front of a DC
+  clock gate (6 to 7 fF at CLK) took 55 ps and an HB2xp67 65 ps, against the
+  28 and 39 ps that hold for loads of 2 to 3 fF. A BUFx2 there took 29 to
+  31 ps against 21 ps.
+- Trial 14 keeps HB cells off loads above 3 fF. It also leaves the 8 trunk
+  lines whose cells stand within 10 um of each other (each spine node and
+  its tap) at default width, since the router tapers all of their wire.
+- Trial 15 measures each padded branch again and, while it ends more than
+  3 ps past its target, swaps its last cell for a faster one or removes it.
+  The span and the latest register were the best of any finished trial and
+  the hold buffers halved, but setup fell to -20.3 ps. The worst path ends
+  at a bank 7 write register behind an ICGx8DC copy that kept no skew: its
+  room was 23 ps, the smallest step in front of that gate 29 ps, and the fit
+  removed it.
+- Trials 16 to 18 tried to give those gates their skew back. No early
+  branch below a write gate qualified for padding, BUFx4 was still too slow
+  in front of the DC gates (one kept), and 8 ps of tolerance left the
+  earliest write register at 371.7 ps. The worst paths then moved to the
+  lookup lane's copy register, captured 34 ps earlier than its launch.
+- Trial 19 let the tree stage's rounds end half a step past the target, as
+  their rounding to the nearest step allows. Setup fell to -33.6 ps.
+
+The fit keeps the balance from overshooting, but it leaves early branches
+early, and the setup paths into them lose more than the span gains. Between
+trials 12 and 19 the flow's setup moved by 38 ps for clock changes of a few
+ps per register, so on the drawn trunk setup cannot be traded against the
+span in small steps. No trial of this series was kept.
+
+Trial 20 took only the change to the short trunk lines onto trial 12 and
+ran from detailed routing (branch ``trial20``). Setup was +4.6 ps in the
+flow, the span 67.7 / 41.5 ps, the latest register 444.7 / 285.3 ps and the
+lead 48.9 / 33.7 ps, with 1,413 hold buffers. ``make trunk-rule`` still
+failed on 4 of the 19 nets that kept the rule: TAPER pieces of 6.3 and 9.6
+um at the centre lines' drivers and of 1.5 and 2.7 um where the bank 3 half
+line meets its column nodes, and a 20 nm patch. The router tapers wire well
+beyond the pin itself, so leaving the short lines at default width does not
+close the check, and the change was not kept.
+
 Decision
 --------
 
@@ -219,16 +290,17 @@ trunk stays on the main line with its open items in ``signoff/pending``.
 Open
 ----
 
-- The drawn trunk's setup is +0.4 ps in the flow on trial 10, which was not
-  signed off in full. Its spread from trial to trial (about 20 ps) is larger
-  than what each change gained.
-- Clock gate copies end at ICGx8DC because the builder sizes them. Sizing
-  them back by their load broke the clock-pin slew (trial 11), so the
-  sizing must count the wire to the registers, or split the copies shorter.
-- The write-register skew trades the span and the FF insertion for setup.
-  A finer delay step than the BUFx2's 21 ps would let it be smaller.
-- ``make trunk-rule`` fails on trial 10: 23 um of TAPER wire where the
-  centre line meets its three column drivers and on the strip's column line,
-  and two patches of 10 to 20 nm.
-- Global routing of trials 7 to 10 left 265 edges over capacity, against 36
-  to 43 on trials 6 and 7b. Detailed routing was clean on every trial.
+- No finished trial met the span at either corner with setup above +5 ps
+  in the flow. Trial 12 (+2.6 ps at sign-off) keeps the write registers 21
+  ps late for setup, which costs the span that the balance wins, and trial
+  15 (56.1 / 38.7 ps) lost 20 ps of setup.
+- Setup moves by 20 to 38 ps between trials for clock changes of a few ps
+  per register, more than any single change gains.
+- The HB cells' delays depend on their load. In front of the DC clock gates
+  no delay cell gives less than 27 ps, so a room of 20 to 25 ps there is
+  either left or overshot.
+- ``make trunk-rule`` fails on trials 12 and 20: the router leaves TAPER
+  wire up to 10 um long at the centre lines' drivers and where half lines
+  meet their column nodes.
+- Global routing of trials 7 to 10 left 265 edges over capacity, trials 12
+  to 20 28 to 48. Detailed routing was clean on every trial.

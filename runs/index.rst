@@ -47,6 +47,15 @@ clock trial 6 (slack)    2b5fda0  sign-off    -0.5     -0.6       +12.4      43 
 clock trial 8            2b5fda0  routed      -19.7    -898.0     n/a        265      0     n/a
 clock trial 10           2b5fda0  routed      +0.4     0          +10.5 FF   265      0     12,830 um2
 clock trial 11           2b5fda0  routed      -5.8     -49.3      +10.1 FF   63       0     12,213 um2
+clock trial 12           2b5fda0  routed      +4.5     0          +10.8 FF   30       0     12,245 um2
+clock trial 12 (so)      2b5fda0  sign-off    +2.6     0          +10.8      30       n/a   n/a
+clock trial 13           2b5fda0  routed      -2.2     -9.7       +10.0 FF   48       0     12,168 um2
+clock trial 14           2b5fda0  routed      -8.4     -198.2     +10.3 FF   28       0     12,253 um2
+clock trial 15           2b5fda0  routed      -20.3    -1,168.9   +10.1 FF   30       0     12,090 um2
+clock trial 17           2b5fda0  routed      -23.7    -1,788.2   +10.1 FF   30       0     12,089 um2
+clock trial 18           2b5fda0  routed      -20.1    -1,290.0   +10.1 FF   30       0     12,089 um2
+clock trial 19           2b5fda0  routed      -33.6    -3,217.4   +11.5 FF   40       0     12,384 um2
+clock trial 20           2b5fda0  routed      +4.6     0          +10.0 FF   30       0     12,233 um2
 1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 release_signoff (1.3a)   2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 power P1 (ECO, Vt)       2b5fda0  sign-off    +3.9     0          +10.2      33       n/a   12,439 um2
@@ -73,6 +82,10 @@ recovery stage on the routed release 1.2 database before fill, and
 ``clock_distribution.rst`` the release 1.2 tree by level and the trials of
 the drawn trunk (RTL 2b5fda0 is the folded walk-stall function; trial 5's
 scripts are those of commit 985b5ee, trial 10's those of commit d8d38ca,
+trial 12's those of commit 3cdd526, trials 13 to 19's those of commit
+2e4d6d5 on the branch ``trial13`` with the settings of each trial, trial
+16 left out since only its ECO changed and its figures are trial 15's
+within 0.2 ps, trial 20's those of the branch ``trial20``,
 and the last two rows are commit 2b5fda0's flow, the build of release 1.3,
 first in a build folder of its own and then as ``make signoff`` on a clean
 clone of the branch commit 3fc17e9, the first build of release 1.3).
