@@ -38,8 +38,9 @@ walk-gap-bad:
 # functional mode with rsp_data masked by rsp_valid. The mutant keeps its own copy only of the
 # registers named by --differ, every other register is shared and checked at its next state, and
 # the lemmas of tests/mutants/*_lemmas.sv close the induction. sram_valid_stuck is proved by
-# induction over one cycle (251 to 289 s in the prover). chip_enable_stuck has no lemmas yet
-# and ends as no answer (exit 2). mutant-proofs-bad must find the difference of rsp_valid_stuck.
+# induction over one cycle (251 to 289 s in the prover). chip_enable_stuck has its lemmas, but
+# its induction did not finish in 3600 s and ends as no answer (exit 2). mutant-proofs-bad must
+# find the difference of rsp_valid_stuck.
 MUTANT_SOURCE ?= .
 CHIP_ENABLE_CHANNEL = 'member_table[0].table_macros.macro_channel[0]'
 
@@ -50,6 +51,8 @@ mutant-proofs:
 	  --differ update_data --differ rsp_data
 	bash tools/mutant_proof.sh tests/mutants/chip_enable_stuck.patch $(CHECKS_DIR)/mutant_proof_chip_enable $(MUTANT_SOURCE) \
 	  --unread $(CHIP_ENABLE_CHANNEL) --differ $(CHIP_ENABLE_CHANNEL) --differ core.lookup_match.held_word \
+	  --differ core.lookup_match.match_row --differ core.cursor.head_word --differ core.cursor.next_word \
+	  --differ core.cursor_lane.stage_member --differ core.cursor_lane.match_row --differ entry_row \
 	  --differ core.match_op --differ update_data --differ rsp_data
 
 mutant-proofs-bad:
