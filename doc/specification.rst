@@ -837,8 +837,10 @@ Mutant                          Registers kept in each copy     Result
 =============================== =============================== ===========================
 ``sram_valid_stuck``            copy register, MATCH row,       Proved by induction over
                                 MATCH fields, result word       one cycle in 251 to 289 s
-``chip_enable_stuck``           channel 0 of member table 0,    No answer, no lemmas yet
-                                held words, MATCH fields,
+``chip_enable_stuck``           channel 0 of member table 0,    No answer, the induction
+                                held words, MATCH rows, cursor  did not finish in 3,600 s
+                                words, cursor lane members,
+                                queue rows, MATCH fields,
                                 result word
 ``rsp_valid_stuck``, bad input  result word                     Difference in cycle 1
 =============================== =============================== ===========================
@@ -846,12 +848,22 @@ Mutant                          Registers kept in each copy     Result
 The lemmas of the first mutant state that valid lane ops read their row when
 their kind needs it, that the copy register and the MATCH row are equal
 wherever a stage takes them, and that the MATCH fields and the result word
-are equal in valid slots. The second mutant needs the same for the member
-read register and the held words, and also for the cursor. A group fetched
-from macro 0 returns three cycles later from the same table only if no
-MIGRATE starts a walk while a fetch is in flight, which ties the walk state,
-the hash stage and every lane stage together. Those lemmas are not written,
-so the chip-enable mutant still rests on the reasoning above.
+are equal in valid slots. The lemmas of the second mutant state that the
+read register of macro 0 and the held words are equal wherever a lane op
+takes them, and the same for the cursor's head and next words. A reset loads
+those registers, and through them the cursor lane's members, both MATCH rows
+and the queue rows, from the read register of macro 0, so each of them is
+kept in both copies and is equal only where a stage takes it. A group
+fetched from macro 0 returns three cycles later from the same table only if
+no MIGRATE starts a walk while a fetch is in flight. The lemmas therefore
+also state that at most one MIGRATE is in HASH or the lanes, that the walk
+state is active and the cursor idle while it is there, and that an idle
+cursor has no fetch in flight. With these lemmas the reset state passed,
+the induction step did not finish in 3,600 s in the prover, and the
+bounded search of the two whole copies found no difference in 40 cycles.
+The chip-enable mutant therefore still rests on the reasoning above. Most
+of the miter's 20,053 registers are 256-bit rows that are equal only under
+a condition, which is where the prover spends its time.
 
 Release 1.2 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~

@@ -102,8 +102,9 @@ Open, each with its record:
   the ports with `rsp_data` masked by `rsp_valid` (induction with lemmas, 284
   s in the prover) and fails as it must on a mutant that changes
   `rsp_valid` (`make mutant-proofs-bad`). The chip-enable mutant ends with
-  no answer: its lemmas, which need the walk protocol, are not written, so
-  it rests on the reasoning in the specification.
+  no answer: its lemmas, which need the walk protocol, are written, but the
+  induction did not finish in an hour, so it rests on the reasoning in the
+  specification.
 - The spine-centre logic has no placement region (`runs/spine_placement.rst`).
 - Equivalence is proved in functional mode only, and in sign-off's rtl check
   27 of 46,599 compare points (the CRC bits of the hash register) rest on
