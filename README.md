@@ -16,8 +16,8 @@ The first picture is the placement of the release 1.3 layout (commit
 8f44ae7 on the branch `release-1.3`, drawn by `make readme-picture` on the
 clean clone of the release run): the front-end strip, the spine and the
 eight bank and two member-table channels between the 20 macros. The second
-is the main line's drawn clock trunk (trial 10, commit d8d38ca, `make
-clock-picture`): the root from the `clk` pin below the south member table up
+is the main line's drawn clock trunk (trial 12, commit 3cdd526, `make
+clock-picture` on a build of commit 43d13c6 whose views repeat trial 12's): the root from the `clk` pin below the south member table up
 to the spine, the centre and column lines along it, and a line to each of
 the 18 taps. The release 1.2 picture with the ECO's cells in red is
 `doc/images/layout_1_2.png`.
@@ -89,11 +89,14 @@ Open, each with its record:
   costs 21 ps of span. The drawn trunk met the insertion budgets on trial 6
   and the FF span on trial 8, but those trials missed setup.
 - The drawn trunk's goals: trial 12 has +2.6 ps and 126.04 mW at sign-off.
-  Sizing each clock gate by the slew at its loads saved 2.7 mW there; the
-  HB delay cells of release 1.3's balance are not yet on the main line.
-- `make trunk-rule` fails on the drawn trunk: 23 um of TAPER wire at the
-  centre line's drivers and on the strip's column line.
-- Global-route overflow (44 edges on release 1.3, 265 on trial 10); detailed
+  Trials 13 to 20 added HB delay cells to its balance, fitted each delay
+  cell to its branch by measuring again, and left the short trunk lines at
+  default width. Trial 15 reached the best span (56.1 / 38.7 ps) and half
+  the hold buffers but lost 20 ps of setup in the flow, and none was kept.
+- `make trunk-rule` fails on the drawn trunk: on trial 12, TAPER pieces of
+  up to 3.3 um on 4 of 27 nets, and on trial 20, which left the short lines
+  at default width, pieces of up to 9.6 um at the centre lines' drivers.
+- Global-route overflow (44 edges on release 1.3, 30 on trial 12); detailed
   routing is clean.
 - The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
   in the newest-copy select, member-table 0's chip enable stuck at 1) change
