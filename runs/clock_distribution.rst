@@ -203,9 +203,9 @@ clock-pin slew stayed at 44.9 ps at TT. The register span fell to 65.7 /
 41.7 ps, the latest register met 450 ps at SS (438.9 ps), and global-route
 overflow fell to 30 edges from 265. Hold buffers fell to 1,486. The
 change is kept on the main line, and ``runs/views_trunk.sha256`` holds
-trial 12's view checksums. Besides those sign-off checks, only the own
-clock check and ``make trunk-rule`` (still failing on 4 of 27 nets) were
-run on it; sign-off's clocks check and a full sign-off were not.
+trial 12's view checksums. The own clock check and ``make trunk-rule``
+(still failing on 4 of 27 nets) were run on it, and later the full sign-off
+(below).
 
 Trials 13 to 19
 ---------------
@@ -277,6 +277,30 @@ um at the centre lines' drivers and of 1.5 and 2.7 um where the bank 3 half
 line meets its column nodes, and a 20 nm patch. The router tapers wire well
 beyond the pin itself, so leaving the short lines at default width does not
 close the check, and the change was not kept.
+
+Trial 12, full sign-off
+-----------------------
+
+The sign-off command ran in full (``signoff run signoff/mesolite_spr.toml
+-j 8``, without ``--record``) on a build of commit 43d13c6, whose hand-off
+views repeat ``runs/views_trunk.sha256``, so the layout is trial 12's. It
+took 54 minutes. Excerpt:
+
+.. code-block:: text
+
+   OPEN  goals        4 of 6 items passed, 0 s
+           fail setup_slack_ns: 0.002609 (at least 0.01)
+           fail power_mw: 126.04 (at most 123.5)
+   PASS  clocks       10 of 10 items passed, 3220 s
+   PASS  ir           2 of 2 items passed, 1415 s
+   SIGNOFF OPEN mesolite_spr (not signed off): 28 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the two goals passed: hold +10.76 ps, clock-pin slew 44.9
+ps at TT, port skew 18.9 ps at SS in ``func``, IR drop 0.84% on VDD and
+1.29% on VSS, clock power 12.04 mW. The own checks on the same build passed
+but for the clock tree check (the figures of trial 12 above) and ``make
+trunk-rule``.
 
 Decision
 --------

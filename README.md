@@ -49,8 +49,12 @@ macro pairs on their region's tap. Its latest routed trial (trial 12, which also
 the slew at its loads) has setup +2.6 ps and 126.04 mW at sign-off (`--only
 slack,power,electrical`), a register span of 65.7 / 41.7 ps, a latest
 arrival of 438.9 / 282.2 ps, a macro lead of 52.4 / 36.1 ps at SS / FF,
-1,486 hold buffers, 11.9% SLVT and 30 overflow edges. It was not signed off
-in full and is not released (`runs/clock_distribution.rst`). Its view
+1,486 hold buffers, 11.9% SLVT and 30 overflow edges. The sign-off command
+in full (`-j 8`, without `--record`) on a build of commit 43d13c6, whose
+views repeat trial 12's, gave SIGNOFF OPEN: 28 checks passed, clocks and IR
+among them, and the two release goals open (setup, power). The own checks
+passed but for the clock tree check and `make trunk-rule`. It is not
+released (`runs/clock_distribution.rst`). Its view
 checksums are in `runs/views_trunk.sha256`. CI passed on a clean clone of
 commit c7d1b08 (7 min 54 s at 4 threads, empty HOME).
 
@@ -67,15 +71,15 @@ SIGNOFF PASS for both, and the own clock tree check failed on both.
 | Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.8 ps at FF | sign-off |
 | Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 126.0 mW | sign-off |
 | Clock power | reported | 10.8 mW | 8.7 mW | 12.0 mW | sign-off |
-| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.9 ps (flow) | sign-off clocks |
+| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.9 ps | sign-off clocks |
 | Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 65.7 / 41.7 ps | own check |
 | Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 438.9 / 282.2 ps | own check |
 | Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 52.4 / 36.1 ps | own check |
 | Hold buffers | reported | 3,367 | 3,140 | 1,486 | flow report |
 | SLVT | at most 35% of cells | 26.5% | 11.2% | 11.9% | own check |
 | Global-route overflow | pending item | 36 edges | 44 edges | 30 edges | flow report |
-| IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | not run | sign-off |
-| Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,064.7 um2 | sign-off goals, own check |
+| IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | 1.29% VSS | sign-off |
+| Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | sign-off goals, own check |
 | Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
 | Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 76,084 placed (flow) | sign-off size, flow report |
 
