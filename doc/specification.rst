@@ -594,7 +594,10 @@ setup margin and power against it (release notes, "Release 1.3").
   tree and four changes. Each clock gate is set, once the tree is built, to
   the smallest size whose loads see at most 45 ps of slew at SS. The balance
   uses the one delay cell closest to each branch's room (BUFx2 or HB1xp67
-  to HB3xp67). The bank channels' write registers are clocked 21 ps after
+  to HB3xp67). Those delays hold for loads of 2 to 3 fF. In front of a DC
+  clock gate (6 to 7 fF at CLK) an HB1xp67 took 55 ps and a BUFx2 29 ps in
+  the drawn trunk's trials 13 and 14, which the balance's rounds measure
+  again but a single padding step does not. The bank channels' write registers are clocked 21 ps after
   the target. The ECO keeps 12 ps of setup margin and the Vt recovery
   follows it. Before those runs the branch's specification expected about
   1.2 mW from the gate sizing, 1.0 mW from the delay cells, 0.15 mW from

@@ -56,7 +56,8 @@ among them, and the two release goals open (setup, power). The own checks
 passed but for the clock tree check and `make trunk-rule`. It is not
 released (`runs/clock_distribution.rst`). Its view
 checksums are in `runs/views_trunk.sha256`. CI passed on a clean clone of
-commit c7d1b08 (7 min 54 s at 4 threads, empty HOME).
+commit 57f86b6 (10 min 50 s at 4 threads, empty HOME); the commits after it
+change only documents.
 
 Releases 1.1 and 1.2 are built from commit 971f8df, where `make signoff`
 rebuilds both, release 1.2 as a functional ECO on release 1.1's routed
