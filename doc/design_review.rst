@@ -382,10 +382,11 @@ clock stage and the sign-off command's timing rules.
        with 0.072 um spacing, applied as the trunk is built. The final DEF is
        read for TAPER trunk wiring.
      - ``make trunk-rule`` in ``make own-checks`` (fails on release 1.2's
-       DEF, and on trial 10 with 23 um of TAPER wire beside 1,264 um on the
-       rule, open); ``make trunk-rule-bad``; sign-off drc and routing were not
-       run on the drawn trunk. Release 1.3 keeps release 1.2's tree, whose
-       rule nets stay TAPER.
+       DEF, and on the drawn trunk's trial 12 with TAPER pieces of up to 3.3
+       um on 4 of 27 nets beside 1,250 um on the rule, open); ``make
+       trunk-rule-bad``; sign-off drc and routing passed on trial 12 (full
+       sign-off, ``runs/clock_distribution.rst``). Release 1.3 keeps release
+       1.2's tree, whose rule nets stay TAPER.
    * - C2
      - Locking the patched bench makes release 1.2's ``make signoff`` fail
        its lock check on a clone of 971f8df, and ECO rules left on the main
@@ -412,7 +413,8 @@ clock stage and the sign-off command's timing rules.
      - The band is set from FF, 28 to 36 ps at FF and 48 to 60 ps at SS,
        aiming at 54 ps; each pair's buffer stands at its macros.
      - Own clock check at both corners: the drawn trunk's trial 10 gives
-       50.7 ps at SS and 35.1 ps at FF, in the band; release 1.3 gives 34.2
+       50.7 ps at SS and 35.1 ps at FF, in the band, and trial 12 52.4 and
+       36.1 ps, 0.1 ps over at FF; release 1.3 gives 34.2
        and 22.3 ps, under both bands (open), and a trial that aimed its taps
        at 54 ps gave 58.9 and 36.1 ps but lost span and setup
        (``runs/release_1_3_power.rst``, P4). Sign-off hold at FF passes on
@@ -428,7 +430,7 @@ clock stage and the sign-off command's timing rules.
        with the clock gates sized by slew and HB delay cells (2.2 mW of clock
        power against 2.2 mW expected) and the Vt recovery (0.42 mW, 0.18 mW
        of it leakage); shares measured by the power report's groups
-       (``runs/release_1_3_power.rst``). The drawn trunk's trial 10 gave
-       128.8 mW. Overflow 44 edges on release 1.3 and 265 on trial 10, a
+       (``runs/release_1_3_power.rst``). The drawn trunk's trial 12 gave
+       126.04 mW. Overflow 44 edges on release 1.3 and 30 on trial 12, a
        pending item
 
