@@ -841,7 +841,7 @@ Mutant                          Registers kept in each copy     Result
 ``sram_valid_stuck``            copy register, MATCH row,       Proved by induction over
                                 MATCH fields, result word       one cycle in 251 to 289 s
 ``chip_enable_stuck``           channel 0 of member table 0,    No answer, the induction
-                                held words, MATCH rows, cursor  did not finish in 3,600 s
+                                held words, MATCH rows, cursor  did not finish in 7,200 s
                                 words, cursor lane members,
                                 queue rows, MATCH fields,
                                 result word
@@ -862,8 +862,10 @@ no MIGRATE starts a walk while a fetch is in flight. The lemmas therefore
 also state that at most one MIGRATE is in HASH or the lanes, that the walk
 state is active and the cursor idle while it is there, and that an idle
 cursor has no fetch in flight. With these lemmas the reset state passed,
-the induction step did not finish in 3,600 s in the prover, and the
-bounded search of the two whole copies found no difference in 40 cycles.
+the induction step did not finish in 3,600 s and again in 7,200 s in the
+prover, and the bounded search of the two whole copies found no difference
+in 40 cycles. A property-directed search on the same miter, run once by
+hand beside the second run, was undecided after 4,200 s.
 The chip-enable mutant therefore still rests on the reasoning above. Most
 of the miter's 20,053 registers are 256-bit rows that are equal only under
 a condition, which is where the prover spends its time.

@@ -111,8 +111,8 @@ Open, each with its record:
   s in the prover) and fails as it must on a mutant that changes
   `rsp_valid` (`make mutant-proofs-bad`). The chip-enable mutant ends with
   no answer: its lemmas, which need the walk protocol, are written, but the
-  induction did not finish in an hour, so it rests on the reasoning in the
-  specification.
+  induction did not finish in one or in two hours, so it rests on the
+  reasoning in the specification.
 - The spine-centre logic has no placement region (`runs/spine_placement.rst`).
 - Equivalence is proved in functional mode only, and in sign-off's rtl check
   27 of 46,599 compare points (the CRC bits of the hash register) rest on
