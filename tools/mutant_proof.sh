@@ -8,6 +8,7 @@ work=${2:-build/checks/mutant_proof}
 source_dir=${3:-.}
 if [ $# -ge 3 ]; then shift 3; else set --; fi
 seconds=${MUTANT_PROOF_SECONDS:-1800}
+method=${MUTANT_PROOF_STEP:-whole}
 frames=${MUTANT_PROOF_FRAMES:-40}
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -15,6 +16,7 @@ source_dir=$(realpath "$source_dir")
 patch_file=$(realpath "$patch_file")
 lemma_file=${patch_file%.patch}_lemmas.sv
 [ -f "$lemma_file" ] || lemma_file=
+[ "${MUTANT_PROOF_LEMMAS:-yes}" = no ] && lemma_file=
 
 # MUTATED COPY
 rm -rf "$work/mutant"
@@ -51,6 +53,7 @@ done
 for kind in shared plain; do
   share=
   [ "$kind" = shared ] && share=--share
+  [ "$kind" = shared ] && [ "$method" = groups ] && share="--share --terms"
   python3 "$source_dir/scripts/mutant_miter.py" $share "$@" "$work/original.json" "$work/mutant.json" \
     -o "$work/$kind.json" > "$work/$kind.txt" || { cat "$work/$kind.txt"; exit 2; }
   cat > "$work/$kind.ys" <<SCRIPT
@@ -71,13 +74,18 @@ done
 grep -v "^miter: lemma" "$work/shared.txt"
 
 # PROOF
-# Induction over one cycle on the shared miter: every output is low in the reset state, and
-# low in the next cycle of any state where all are low. Each lemma is one of those outputs.
+# Induction over one cycle on the shared miter: every output is low in the reset state, and low
+# in the next cycle of any state where all are low. Each lemma is one of those outputs. With
+# MUTANT_PROOF_STEP=groups the step runs as one check for each group of outputs, each asking for
+# a state with every output low whose next cycle raises one of the group, because the step as a
+# whole did not finish on the chip-enable miter.
 log="$work/proof.log"
+step="$work/step"
+jobs=${MUTANT_PROOF_JOBS:-4}
 start=$SECONDS
 status=0
 timeout "$seconds" yosys-abc -c "read_aiger $work/shared.aig; print_stats; orpos; bmc3 -F 1" > "$log" 2>&1 || status=$?
-if grep -q "No output asserted in 1 frames" "$log"; then
+if grep -q "No output asserted in 1 frames" "$log" && [ "$method" = whole ]; then
   timeout "$seconds" yosys-abc -c "read_aiger $work/shared.aig; orpos; ind -F 2 -v" >> "$log" 2>&1 || status=$?
 fi
 sed 's/\x1b\[[0-9;]*m//g' "$log" | grep -E "i/o =|asserted|No output|Networks are|Completed" | grep -v "^ *[0-9]* :"
@@ -85,6 +93,33 @@ if grep -q "No output asserted in 1 frames" "$log" && grep -q "Networks are equi
   echo "mutant_proof: $(basename "$patch_file" .patch), $((SECONDS - start)) s in the prover"
   echo "mutant_proof: PASS, the ports agree in every cycle, rsp_data wherever rsp_valid is high"
   exit 0
+fi
+
+if grep -q "No output asserted in 1 frames" "$log" && [ "$method" = groups ]; then
+  rm -rf "$step"
+  python3 "$source_dir/scripts/induction_step.py" "$work/shared.aig" "$step" --names "$work/shared.map" \
+    --shared "$work/shared.json.shared" || { echo "mutant_proof: the induction step could not be written"; exit 2; }
+  cut -d' ' -f1 "$step/groups.txt" | xargs -P "$jobs" -I{} \
+    sh -c "timeout --foreground $seconds yosys-abc -c 'read_aiger $step/{}; strash; iprove' > $step/{}.log 2>&1 || true"
+  held=0
+  failed=0
+  while read -r check outputs inputs gates first last; do
+    answer=$(sed 's/\x1b\[[0-9;]*m//g' "$step/$check.log" | grep -m1 -oE "^(UNSATISFIABLE|SATISFIABLE)" || true)
+    case "$answer" in
+      UNSATISFIABLE) held=$((held + 1)) ;;
+      SATISFIABLE)
+        failed=$((failed + 1))
+        [ "$failed" -le 10 ] && echo "mutant_proof: the step fails for $outputs outputs from $first to $last" ;;
+      *) echo "mutant_proof: no answer for $outputs outputs from $first to $last, see $step/$check.log" ;;
+    esac
+  done < "$step/groups.txt"
+  groups=$(wc -l < "$step/groups.txt")
+  echo "mutant_proof: the step holds for $held of $groups groups and fails for $failed"
+  if [ "$groups" -gt 0 ] && [ "$held" -eq "$groups" ]; then
+    echo "mutant_proof: $(basename "$patch_file" .patch), $((SECONDS - start)) s in the prover on $jobs processes"
+    echo "mutant_proof: PASS, the ports agree in every cycle, rsp_data wherever rsp_valid is high"
+    exit 0
+  fi
 fi
 
 # DIFFERENCE SEARCH

@@ -37,29 +37,38 @@ walk-gap-bad:
 # difference in a bench run while every defined output agrees. mutant-proofs compares the ports in
 # functional mode with rsp_data masked by rsp_valid. The mutant keeps its own copy only of the
 # registers named by --differ, every other register is shared and checked at its next state, and
-# the lemmas of tests/mutants/*_lemmas.sv close the induction. sram_valid_stuck is proved by
-# induction over one cycle (251 to 289 s in the prover). chip_enable_stuck has its lemmas, but
-# its induction did not finish in 3600 s and ends as no answer (exit 2). mutant-proofs-bad must
-# find the difference of rsp_valid_stuck.
+# the lemmas of tests/mutants/*_lemmas.sv close the induction. The chip-enable step runs as one
+# check for each group of 20 outputs on MUTANT_PROOF_JOBS processes, since as a whole it did not
+# finish in 7,200 s. mutant-proofs-bad must find the difference of rsp_valid_stuck.
 MUTANT_SOURCE ?= .
 CHIP_ENABLE_CHANNEL = 'member_table[0].table_macros.macro_channel[0]'
+CHIP_ENABLE_REGISTERS = --unread $(CHIP_ENABLE_CHANNEL) --differ $(CHIP_ENABLE_CHANNEL) --differ core.lookup_match.held_word \
+  --differ core.lookup_match.match_row --differ core.cursor.head_word --differ core.cursor.next_word \
+  --differ core.cursor_lane.stage_member --differ core.cursor_lane.match_row --differ entry_row \
+  --differ core.match_op --differ update_data --differ rsp_data
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-digests
+mutant-proofs mutant-proofs-bad: export MUTANT_PROOF_JOBS ?= $(THREADS)
 mutant-proofs:
 	bash tools/mutant_proof.sh tests/mutants/sram_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_sram_valid $(MUTANT_SOURCE) \
 	  --differ core.lookup_newest.copy_row --differ core.lookup_match.match_row --differ core.match_op \
 	  --differ update_data --differ rsp_data
-	bash tools/mutant_proof.sh tests/mutants/chip_enable_stuck.patch $(CHECKS_DIR)/mutant_proof_chip_enable $(MUTANT_SOURCE) \
-	  --unread $(CHIP_ENABLE_CHANNEL) --differ $(CHIP_ENABLE_CHANNEL) --differ core.lookup_match.held_word \
-	  --differ core.lookup_match.match_row --differ core.cursor.head_word --differ core.cursor.next_word \
-	  --differ core.cursor_lane.stage_member --differ core.cursor_lane.match_row --differ entry_row \
-	  --differ core.match_op --differ update_data --differ rsp_data
+	MUTANT_PROOF_STEP=groups bash tools/mutant_proof.sh tests/mutants/chip_enable_stuck.patch \
+	  $(CHECKS_DIR)/mutant_proof_chip_enable $(MUTANT_SOURCE) $(CHIP_ENABLE_REGISTERS)
 
+# Without its lemmas the chip-enable step must fail, and no difference may be found
 mutant-proofs-bad:
 	@status=0; bash tools/mutant_proof.sh tests/mutants/rsp_valid_stuck.patch $(CHECKS_DIR)/mutant_proof_bad $(MUTANT_SOURCE) \
 	  --differ rsp_data || status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "mutant-proofs-bad: the proof found the difference, as it must"; \
 	  else echo "mutant-proofs-bad: FAIL, exit $$status on rsp_valid_stuck where 1 was expected"; exit 1; fi
+	@mkdir -p $(CHECKS_DIR); status=0; MUTANT_PROOF_STEP=groups MUTANT_PROOF_LEMMAS=no bash tools/mutant_proof.sh \
+	  tests/mutants/chip_enable_stuck.patch $(CHECKS_DIR)/mutant_proof_bad_step $(MUTANT_SOURCE) $(CHIP_ENABLE_REGISTERS) \
+	  > $(CHECKS_DIR)/mutant_proof_bad_step.txt 2>&1 || status=$$?; \
+	  tail -4 $(CHECKS_DIR)/mutant_proof_bad_step.txt; \
+	  if [ $$status -eq 2 ] && grep -q "and fails for [1-9]" $(CHECKS_DIR)/mutant_proof_bad_step.txt; then \
+	    echo "mutant-proofs-bad: the step fails without the lemmas, as it must"; \
+	  else echo "mutant-proofs-bad: FAIL, exit $$status on chip_enable_stuck without lemmas where a failed step was expected"; exit 1; fi
 
 mutant-digests:
 	bash tools/mutant_digest.sh tests/mutants/sram_valid_stuck.patch bubbles 8 $(CHECKS_DIR)/mutant_digest_sram_valid $(MUTANT_SOURCE)
