@@ -153,9 +153,9 @@ Known weaknesses
   (``signoff/pending``).
 - The two mutant survivors of release 1.2 are unchanged: both change
   ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
-  other difference. On the main line, after this release, the port proof
-  of the newest-copy mutant was completed; the chip-enable mutant's proof
-  still ends with no answer.
+  other difference. On the main line, after this release, the port proofs
+  of both mutants were completed (``runs/mutant_proofs.rst``). They depend
+  on the RTL only, which this release shares.
 
 Release 1.2
 -----------

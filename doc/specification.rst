@@ -839,11 +839,11 @@ macro pin.
 Mutant                          Registers kept in each copy     Result
 =============================== =============================== ===========================
 ``sram_valid_stuck``            copy register, MATCH row,       Proved by induction over
-                                MATCH fields, result word       one cycle in 251 to 289 s
-``chip_enable_stuck``           channel 0 of member table 0,    No answer, the induction
-                                held words, MATCH rows, cursor  did not finish in 7,200 s
-                                words, cursor lane members,
-                                queue rows, MATCH fields,
+                                MATCH fields, result word       one cycle in 251 to 438 s
+``chip_enable_stuck``           channel 0 of member table 0,    Proved by induction over
+                                held words, MATCH rows, cursor  one cycle, the step in 130
+                                words, cursor lane members,     checks, 983 to 1,108 s on
+                                queue rows, MATCH fields,       8 processes
                                 result word
 ``rsp_valid_stuck``, bad input  result word                     Difference in cycle 1
 =============================== =============================== ===========================
@@ -862,13 +862,24 @@ no MIGRATE starts a walk while a fetch is in flight. The lemmas therefore
 also state that at most one MIGRATE is in HASH or the lanes, that the walk
 state is active and the cursor idle while it is there, and that an idle
 cursor has no fetch in flight. With these lemmas the reset state passed,
-the induction step did not finish in 3,600 s and again in 7,200 s in the
-prover, and the bounded search of the two whole copies found no difference
-in 40 cycles. A property-directed search on the same miter, run once by
-hand beside the second run, was undecided after 4,200 s.
-The chip-enable mutant therefore still rests on the reasoning above. Most
-of the miter's 20,053 registers are 256-bit rows that are equal only under
-a condition, which is where the prover spends its time.
+but the induction step as one problem did not finish in 3,600 s or in 7,200
+s, and a property-directed search on the same miter was undecided after
+4,200 s. Most of the miter's 20,053 registers are 256-bit rows that are
+equal only under a condition.
+
+The step is therefore split by output. Each check takes two cycles from a
+free state, assumes every output of the miter low in the first, and asks
+whether one of a group of 20 outputs rises in the second. The checks
+together ask exactly what the whole step asks, since a state that breaks the
+step raises some output of some group. Of the 8,537 outputs (the compared
+terms, one for each shared register bit and the lemmas), 5,937 are low by
+construction, and the other 2,600 form 130 checks. Every check was
+unsatisfiable, in 18 to 449 s each and 5,732 s in all on a clean clone. The chip-enable
+mutant is therefore proved to change no port where the interface defines
+it. The same checks without the lemmas fail for all 129 groups, so the
+lemmas carry the proof. The newest-copy mutant keeps the step as one
+problem, which finishes there. Split, it gives 283 checks, and the 11 that
+finished before that run was stopped took 650 to 820 s each.
 
 Release 1.2 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~

@@ -59,6 +59,17 @@ checksums are in `runs/views_trunk.sha256`. CI passed on a clean clone of
 commit 57f86b6 (10 min 50 s at 4 threads, empty HOME); the commits after it
 change only documents.
 
+The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
+the newest-copy select, member-table 0's chip enable stuck at 1) change
+`rsp_data` only while `rsp_valid` is low, which the interface leaves free,
+so no test can catch them. `make mutant-proofs` proves both equal to the RTL
+at the ports with `rsp_data` masked by `rsp_valid`, by induction with
+lemmas. The chip-enable proof needs its induction step split into 130
+checks, which took 983 s on 8 processes. `make mutant-proofs-bad` fails as
+it must on a mutant that changes `rsp_valid` and on the chip-enable step
+without its lemmas. Both targets ran in 30 min at 8 threads on a clean clone
+of commit 8a5d97d (`runs/mutant_proofs.rst`).
+
 Releases 1.1 and 1.2 are built from commit 971f8df, where `make signoff`
 rebuilds both, release 1.2 as a functional ECO on release 1.1's routed
 database. They were signed off with only the limits file locked, so
@@ -103,16 +114,6 @@ Open, each with its record:
   at default width, pieces of up to 9.6 um at the centre lines' drivers.
 - Global-route overflow (44 edges on release 1.3, 30 on trial 12); detailed
   routing is clean.
-- The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1
-  in the newest-copy select, member-table 0's chip enable stuck at 1) change
-  `rsp_data` only while `rsp_valid` is low, which the interface leaves free,
-  so no test can catch them. `make mutant-proofs` proves the first equal at
-  the ports with `rsp_data` masked by `rsp_valid` (induction with lemmas, 284
-  s in the prover) and fails as it must on a mutant that changes
-  `rsp_valid` (`make mutant-proofs-bad`). The chip-enable mutant ends with
-  no answer: its lemmas, which need the walk protocol, are written, but the
-  induction did not finish in one or in two hours, so it rests on the
-  reasoning in the specification.
 - The spine-centre logic has no placement region (`runs/spine_placement.rst`).
 - Equivalence is proved in functional mode only, and in sign-off's rtl check
   27 of 46,599 compare points (the CRC bits of the hash register) rest on
