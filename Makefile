@@ -353,7 +353,9 @@ own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	$(MAKE) --no-print-directory trunk-rule >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory trunk-rule-bad >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-views >> $(OWN_LOG) 2>&1 || status=1; \
-	grep -h "^FIGURE\|FAIL\|PASS\|walk-gap-bad\|trunk-rule-bad" $(OWN_LOG); exit $$status
+	$(MAKE) --no-print-directory mutant-proofs >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs-bad >> $(OWN_LOG) 2>&1 || status=1; \
+	grep -h "^FIGURE\|FAIL\|PASS\|walk-gap-bad\|trunk-rule-bad\|mutant-proofs-bad" $(OWN_LOG); exit $$status
 
 # CLOCK LEVELS
 # Insertion of every register and macro clock pin by tree level at SS and FF, on the parasitics of

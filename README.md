@@ -140,12 +140,13 @@ supply checks, the floorplan check, equivalence of the placed netlist with
 the RTL, and the early sign-off on the placed DEF. Other targets: `make
 place`, `make final`, `make handoff`, `make check-views`, `make walk-gap`,
 `make clock-levels` (the tree by level at SS and FF), `make trunk-rule`,
-`make clock-picture`,
-`make clock-check-route`, `make model` (outside CI), and `make signoff`, which rebuilds the design
-from synthesis, runs the sign-off command with `--record` and then the own
-checks. Release 1.3 is rebuilt with `make signoff THREADS=7 SIGNOFF_JOBS=8`
-on a clean clone of the branch `release-1.3`; its views repeat their
-checksums only at that thread count.
+`make clock-picture`, `make clock-check-route`, `make mutant-proofs` and
+`make mutant-proofs-bad` (30 min at 8 threads, outside CI), `make model`
+(outside CI), and `make signoff`, which rebuilds the design from synthesis,
+runs the sign-off command with `--record` and then the own checks, the two
+mutant proof targets among them. Release 1.3 is rebuilt with `make signoff
+THREADS=7 SIGNOFF_JOBS=8` on a clean clone of the branch `release-1.3`; its
+views repeat their checksums only at that thread count.
 
 `build/` is where everything is built; make it a link to a scratch folder
 before the first run. The flow reads the ASAP7 platform from the installed
