@@ -874,9 +874,9 @@ together ask exactly what the whole step asks, since a state that breaks the
 step raises some output of some group. Of the 8,537 outputs (the compared
 terms, one for each shared register bit and the lemmas), 5,937 are low by
 construction, and the other 2,600 form 130 checks. Every check was
-unsatisfiable, in 18 to 449 s each and 5,732 s in all on a clean clone. The chip-enable
-mutant is therefore proved to change no port where the interface defines
-it. The same checks without the lemmas fail for all 129 groups, so the
+unsatisfiable, in 18 to 449 s each and 5,732 s in all on a clean clone.
+The chip-enable mutant is therefore proved to change no port where the
+interface defines it. The same checks without the lemmas fail for all 129 groups, so the
 lemmas carry the proof. The newest-copy mutant keeps the step as one
 problem, which finishes there. Split, it gives 283 checks, and the 11 that
 finished before that run was stopped took 650 to 820 s each.
