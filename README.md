@@ -54,10 +54,12 @@ in full (`-j 8`, without `--record`) on a build of commit 43d13c6, whose
 views repeat trial 12's, gave SIGNOFF OPEN: 28 checks passed, clocks and IR
 among them, and the two release goals open (setup, power). The own checks
 passed but for the clock tree check and `make trunk-rule`. It is not
-released (`runs/clock_distribution.rst`). Its view
-checksums are in `runs/views_trunk.sha256`. CI passed on a clean clone of
-commit 57f86b6 (10 min 50 s at 4 threads, empty HOME); the commits after it
-change only documents.
+released (`runs/clock_distribution.rst`). Its view checksums are in
+`runs/views_trunk.sha256`. CI passed on a clean clone of commit b282d0b (7
+min 38 s at 4 threads, empty HOME); the commits after it change only
+documents. The own checks of `make signoff` gained the two mutant proof
+targets in commit f41ea4e, and `make signoff` has not been run on the main
+line since.
 
 The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
 the newest-copy select, member-table 0's chip enable stuck at 1) change
