@@ -58,8 +58,10 @@ released (`runs/clock_distribution.rst`). Its view checksums are in
 `runs/views_trunk.sha256`. CI passed on a clean clone of commit b282d0b (7
 min 38 s at 4 threads, empty HOME); the commits after it change only
 documents. The own checks of `make signoff` gained the two mutant proof
-targets in commit f41ea4e, and `make signoff` has not been run on the main
-line since.
+targets in commit f41ea4e. `make signoff` has not been run on the main line
+since, but `make own-checks THREADS=8` at commit a1e3e1a on trial 12's build
+(24 min) gave the results above, with both mutant proofs passing and both
+bad cases failing as they must.
 
 The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
 the newest-copy select, member-table 0's chip enable stuck at 1) change
