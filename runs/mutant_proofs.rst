@@ -27,7 +27,7 @@ Split step, working tree          130 checks of 20 outputs,  all unsatisfiable, 
                                   8 processes                processes, 6,402 s in all
 Split step, clean clone of        the same                   all unsatisfiable, 983 s on 8
 8a5d97d                                                      processes, 5,732 s in all
-Own checks at a1e3e1a            the same                   all unsatisfiable, 709 s on 8
+Own checks at a1e3e1a             the same                   all unsatisfiable, 709 s on 8
                                                              processes
 Split step without the lemmas     129 checks                 every check satisfiable, exit 2
 ================================= ========================== ================================
