@@ -30,15 +30,15 @@ at the same slack. A placement density of 0.62 gave -51 ps because the spine
 logic spread towards the banks; 0.76 keeps the spine compact and gave -9 ps,
 and a second repair pass ended at +9.0 ps.
 
-===================== ========== ========== =========== ======= =========
-Run                   WNS (ps)   TNS (ps)   Hold (ps)   SLVT    Density
-===================== ========== ========== =========== ======= =========
-RVT and LVT           -183.6     -227,231   +2.4        0%      0.76
-SLVT allowed          about +6   0          n/a         31%     0.76
+===================== ========== ========== =========== ========= =========
+Run                   WNS (ps)   TNS (ps)   Hold (ps)   SLVT      Density
+===================== ========== ========== =========== ========= =========
+RVT and LVT           -183.6     -227,231   +2.4        0%        0.76
+SLVT allowed          about +6   0          n/a         31%       0.76
 Density 0.62          -51        n/a        n/a         about 20% 0.62
 Leakage price, second
-repair (294aa6e)      +9.0       0          +2.7        20.4%   0.76
-===================== ========== ========== =========== ======= =========
+repair (294aa6e)      +9.0       0          +2.7        20.4%     0.76
+===================== ========== ========== =========== ========= =========
 
 Hold is with ideal clocks at SS. The intermediate runs were read from their
 logs and only their worst slack was kept. The margin of 9 ps is at
