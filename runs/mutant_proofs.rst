@@ -74,8 +74,8 @@ The equivalence checker was tried once on the newest-copy mutant, with
 such unknowns taken as don't-care, against the synthesized mutant with
 free registers after the reset. It ended with no answer after 1,445 s, no
 relation between the registers found (``tools/README.rst``). The
-chip-enable mutant changes a macro's chip enable pin itself, which that
-checker compares as it stands, so it cannot serve there.
+chip-enable mutant changes a macro's chip enable pin itself, and that
+checker compares macros at their pins, so it was not run on that mutant.
 
 Both survivors are therefore proved to change no port where the interface
 defines it. The proofs rest on two abstractions of the miter: each macro's
