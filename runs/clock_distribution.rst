@@ -278,6 +278,68 @@ line meets its column nodes, and a 20 nm patch. The router tapers wire well
 beyond the pin itself, so leaving the short lines at default width does not
 close the check, and the change was not kept.
 
+Trials 21 and 22
+----------------
+
+Both ran from trial 12's build (commit 43d13c6, whose views repeat trial
+12's), each in a build folder of its own, trial 21 at 7 threads and trial
+22 at 8.
+
+Trial 21 (branch ``trial21``, commit b0a1a90) aims at the drawn trunk's
+clock power. The sign-off command's per-instance power of trial 12 (at the
+workload, TT) puts 6.59 mW in the builder's buffers against 4.44 mW in
+release 1.3's, with fewer cells (615 against 782). On trial 12's extraction
+(``clkbuf*`` cells, SS), 396 of its 490 leaves are BUFx8 or BUFx12 with a
+mean of 5 loads and 12 to 14 um of wire, and drive them at 17 to 18 ps of
+slew, where release 1.3's leaves (456 of 700 BUFx4) drive 8 to 11 loads at
+23 to 26 ps. Resizing trial 12's finished database by hand, with its
+extraction, to the smallest buffer whose loads see at most 30 ps at SS cut
+the builder's power at SS with default activity from 5.80 to 4.39 mW, moved
+the latest register by less than 2 ps and cost 3.4 ps of setup before any
+repair; a limit of 45 ps cut it to 3.96 mW but cost 23.5 ps of setup.
+Trial 21 therefore sizes each builder buffer in the tree stage, after the
+clock gates and before the balance, to the smallest of BUFx4, BUFx8 and
+BUFx12 whose loads see at most 30 ps at SS on the router's estimate (the
+leaves first, then the buffers above them from the latest input up).
+
+=========================== ================ ================
+Figure                      Trial 12         Trial 21
+=========================== ================ ================
+Leaves BUFx4 / x8 / x12     94 / 209 / 187   261 / 129 / 100
+Upper BUFx4 / x8 / x12      41 / 26 / 58     58 / 43 / 24
+Balance cells (final)       1,018            758
+Tree groups, SS default     16.39 mW         15.12 mW
+ of which builder, balance  5.80, 2.30 mW    4.98, 1.77 mW
+Setup after the tree stage  -78.6 ps         -130.5 ps
+Setup, finished (flow)      +4.5 ps          -39.8 ps (-3,452)
+Global-route overflow       30 edges         546 edges
+Span SS / FF                65.7 / 41.7 ps   62.2 / 43.4 ps
+Latest SS / FF              438.9 / 282.2 ps 441.1 / 285.2 ps
+Macro lead SS / FF          52.4 / 36.1 ps   57.8 / 38.7 ps
+Hold buffers                1,486            1,590
+SLVT share                  11.9%            19.5%
+DRC markers after the ECO   0                1 (M7 rect-only rule, a trunk net)
+=========================== ================ ================
+
+The tree's own power fell by 1.3 mW at SS with default activity, and the
+balance needed 260 fewer buffers. But setup was already 52 ps worse after
+the tree stage's repair, with the balance ending at about the same
+arrivals (386.7 to 435.5 ps against 385.6 to 433.9 ps). The repair left
+long paths unrepaired that trial 12's repair had mended, the later stages
+added about 1,000 repair cells, global routing overflowed on 546 edges and
+the ECO stopped at -35.8 ps. The 20 worst paths of the finished layout, at -26.3 to -39.8 ps, end at
+registers of the kinds that end trial 12's list at +4.5 to +7.9 ps: the bank
+channels' address and write registers, the copy and stage registers, and the
+hash stage behind the receiver. Sign-off
+was not run, since setup missed by far, and the change was not kept. How
+much of the loss is the smaller buffers' and how much the spread from trial
+to trial was not separated, since no second trial of the change was run.
+
+Trial 22 (branch ``trial22``, commit 1f93c5f) let setup repair on the
+global routes give long late nets a wider spacing (an option of the router,
+named in ``tools/README.rst``), for the long write paths across the die. The detailed-routing DEF came out identical to trial 12's,
+so the option changed no net, and the run was stopped in its last stage.
+
 Trial 12, full sign-off
 -----------------------
 

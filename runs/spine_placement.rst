@@ -41,8 +41,8 @@ the front-end strip and the pockets:
 - Run A, density cluster in a box from x 64 to 285 um: 6,262 nets crossed
   x = 78 um at placement (2,320 in the release layout), 2,461 of them from
   cells outside the region into it. Placed wire length rose from 1.31 m to
-  1.74 m, and global routing after the tree stopped on congestion
-  (``GRT-0116``, 6,360 nets across the west columns against 4,192 tracks).
+  1.74 m, and global routing after the tree stopped on congestion (6,360
+  nets across the west columns against 4,192 tracks).
 - Run B, both clusters' rules in a box of the whole spine: setup at SS after
   placement repair was -743.6 ps (release layout -17.9 ps). The worst path
   runs from a queue register to the front-end strip, into the north

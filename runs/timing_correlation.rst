@@ -234,8 +234,8 @@ Sign-off slack run              -17.6 ps           -22.3 ps
 (endpoints, misses in all)      (99, -404 ps)      (220, -1,332 ps)
 =============================== ================== ==================
 
-Both repairs stop on the router's price for area (RSZ-9933, "further steps
-gained less than they cost"). The first round gained 21 ps on its own
+Both repairs stop on the router's price for area: its log says that
+further steps gained less than they cost. The first round gained 21 ps on its own
 estimate with the old extraction and 13 ps with the new one, and the reroute
 now takes back more. The fixed ECO's last reading equals sign-off's on its
 layout (-22.30 ps in the ECO, -22.32 ps at sign-off), and the flow's total
