@@ -340,6 +340,35 @@ global routes give long late nets a wider spacing (an option of the router,
 named in ``tools/README.rst``), for the long write paths across the die. The detailed-routing DEF came out identical to trial 12's,
 so the option changed no net, and the run was stopped in its last stage.
 
+Shared clock on the worst paths
+-------------------------------
+
+The 300 worst setup paths at SS (one per endpoint), timed by OpenROAD on
+each finished database with its extraction, were read for the clock
+reconvergence pessimism that the timer gives back on the launch and capture
+clocks' common part:
+
+=================================== ================ ================
+Figure                              Trial 12         Release 1.3 (P3)
+=================================== ================ ================
+Slack of the 300 paths              -1.6 to +12.9 ps +7.9 to +13.5 ps
+Pessimism given back, median        6.1 ps           14.1 ps
+ of the worst 50, mean              7.9 ps           15.2 ps
+=================================== ================ ================
+
+On the drawn trunk most worst paths run between registers under the two
+centre lines, whose clocks share only the pin and the root buffer, so 6.1
+ps comes back; release 1.3's builder tree shares about 140 ps of its upper
+levels on its worst paths, so 14.1 ps comes back. With 5% on each side, the
+variation that such a path pays is about a tenth of the unshared latency
+less the pessimism given back: about 32 ps on trial 12 (latencies near 390
+and 375 ps) and about 31 ps on release 1.3 (near 460 and 440 ps), so the two
+trees pay about the same, the trunk through less sharing and release 1.3
+through more latency. Setup on the drawn trunk gains only where the latency
+below the centre lines falls (about 340 ps, of which some 185 ps lie below
+the taps), not from a longer shared root line, which adds as much latency as
+it shares.
+
 Trial 12, full sign-off
 -----------------------
 
