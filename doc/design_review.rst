@@ -428,8 +428,10 @@ clock stage and the sign-off command's timing rules.
        item with its cause.
      - Sign-off power and goals on release 1.3: 122.54 mW, under the goal,
        with the clock gates sized by slew and HB delay cells (2.2 mW of clock
-       power against 2.2 mW expected) and the Vt recovery (0.42 mW, 0.18 mW
-       of it leakage); shares measured by the power report's groups
+       power against 2.2 mW expected; measured apart in a split run, 1.75
+       mW from the gate sizing and 0.19 mW from the delay cells, against
+       1.2 and 1.0 mW expected) and the Vt recovery (0.42 mW, 0.18 mW of it
+       leakage); shares measured by the power report's groups
        (``runs/release_1_3_power.rst``). The drawn trunk's trial 12 gave
        126.04 mW. Overflow 44 edges on release 1.3 and 30 on trial 12, a
        pending item

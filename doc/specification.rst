@@ -604,7 +604,10 @@ setup margin and power against it (release notes, "Release 1.3").
   the Vt recovery and a cost of 0.1 to 0.3 mW for the margin. Measured at
   the workload, clock power fell by 2.2 mW with the first two together and
   the Vt recovery with the margin took 0.42 mW, so release 1.3 signs off at
-  122.54 mW (the run record of release 1.3's power).
+  122.54 mW (the run record of release 1.3's power). A later run with the
+  gate sizing alone measured the two apart: the gate sizing took 1.75 mW,
+  1.19 mW of it through a shorter balance, and the delay cells 0.19 mW more
+  in all (0.47 mW of clock power).
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.

@@ -61,6 +61,7 @@ clock trial 21           2b5fda0  routed      -39.8    -3,452.0   +10.5 FF   546
 release_signoff (1.3a)   2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 power P1 (ECO, Vt)       2b5fda0  sign-off    +3.9     0          +10.2      33       n/a   12,439 um2
 power P2 (gates, HB)     2b5fda0  sign-off    +0.3     0          +10.0      38       n/a   12,433 um2
+power S (gates alone)    2b5fda0  sign-off    -5.4     -12.5      +12.1      140      0     12,210 um2
 power P3 (write skew)    2b5fda0  sign-off    +11.2    0          +10.1      44       n/a   12,212 um2
 power P4 (macro taps)    2b5fda0  routed      +9.8     0          +10.0 FF   40       0     12,273 um2
 release_signoff (1.3)    2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
@@ -95,7 +96,7 @@ clone of the branch commit 3fc17e9, the first build of release 1.3).
 from that build's detailed placement with the branch's scripts up to commit
 8f44ae7, and its ``make signoff`` on a clean clone of 8f44ae7, whose layout
 is P3's; sign-off ran ``--only slack,power,clocks,electrical`` on P1 to
-P3. Figures of the sign-off rows are the
+P3 and on the split run S (branch ``rel13-split``, commit 2d3938a). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
 estimates, and the others the flow's own extraction, which from the
 correlation rows on is OpenROAD's.

@@ -91,8 +91,8 @@ and 41.7 ps against 60; port skew at most 31 ps against 44.5).
   about 630 to 234, and the balance from 1,219 cells to 683 (569 BUFx2, 70
   HB1xp67, 23 HB2xp67, 21 HB3xp67). Clock power fell by 2.22 mW, against
   the 2.2 mW that the specification expected of both changes together
-  (1.2 mW for the gates, 1.0 mW for the delay cells); the split between them
-  was not measured, since they ran together. The register span fell to 70.0
+  (1.2 mW for the gates, 1.0 mW for the delay cells). They ran together;
+  the split run below measured them apart. The register span fell to 70.0
   / 46.5 ps. Setup fell to +0.3 ps at sign-off: the worst paths were the
   input ports into the receiver registers and the write paths into the bank
   channels, and the ECO stopped short as in P1.
@@ -141,11 +141,49 @@ mW, IR drop 1.11% on VDD, and the view check repeated every checksum of
 ``runs/views_1_3.sha256``. Every own check passed but the clock tree check,
 with P3's figures above.
 
+The two savings of P2, apart
+----------------------------
+
+P2 changed the clock gates' sizes and the balance's delay cells in one run.
+A split run S took P2's code with the HB cells left out of the balance, so
+that it pads with BUFx2 alone as P1 does (branch ``rel13-split``, commit
+2d3938a on 803dc06), from the same detailed placement through the tree,
+routing, the ECO and the Vt recovery at 7 threads, followed by ``signoff
+run --only slack,power,clocks,electrical`` into a folder of its own (48
+min). Power by the same groups as above, at the workload and TT, from the
+sign-off command's per-instance power:
+
+============================== ======== ======== ========
+Group (mW)                     P1       S        P2
+============================== ======== ======== ========
+Balance cells (``clkbal_*``)   3.49     2.30     1.62
+Tree builder and macro taps    5.04     4.93     5.10
+Clock gates and copies         2.08     1.62     1.66
+Registers                      5.90     5.87     5.91
+Other logic and repair         7.67     7.73     7.98
+Hold buffers (``hold*``)       0.21     0.19     0.19
+**Total (sign-off)**           124.60   122.85   122.66
+Clock power (sign-off)         10.61    8.86     8.39
+Leakage (sign-off)             2.89     2.88     2.89
+============================== ======== ======== ========
+
+The gate sizing alone took 1.75 mW off P1, 1.19 mW of it in the balance,
+which padded with 991 BUFx2 where P1 used 1,219, and 0.46 mW in the gates.
+The HB cells took 0.19 mW more in all: 0.68 mW less in the balance and 0.47
+mW less clock power, against 0.42 mW more in the builder and the other
+logic, groups that moved by up to 0.5 mW between the trials above. The specification expected
+1.2 mW of the gates and 1.0 mW of the delay cells; the gates gave more,
+most of it through a shorter balance, and the delay cells far less.
+
+S's other figures: setup -5.4 ps at sign-off (5 of 32,729 endpoints, -5.3
+ps in the flow), hold +12.1 ps at FF, clock-pin slew 42.0 ps at TT, 2,907
+hold buffers, 13.6% SLVT, 140 overflow edges; the own clock check read a
+span of 70.6 / 51.5 ps, a latest register of 490.2 / 315.4 ps and a macro
+lead of 47.2 / 29.6 ps at SS / FF. S is a measurement and was not kept.
+
 What was not done
 -----------------
 
-- The split of P2's saving between the gate sizing and the delay cells was
-  not measured.
 - The trials ran once each at 7 threads; trials of one design spread by up
   to about 20 ps of setup from run to run, so P1's and P2's setup losses are
   not attributed to their changes.
