@@ -38,7 +38,9 @@ passed but for the clock tree check (span, latest register and macro lead,
 below), so make exited non-zero for that reason alone and the release is
 not signed off in full. CI passed on a clean clone of 8f44ae7 (12 min 15 s
 at 4 threads, empty HOME). The first build of release 1.3 (commit 3fc17e9,
-SIGNOFF OPEN on both goals) is superseded.
+SIGNOFF OPEN on both goals) is superseded. A split run with the gate sizing
+alone (branch `rel13-split`, sign-off `--only` power among others) put its
+share of the power saving at 1.75 mW and the HB cells' at 0.19 mW more.
 
 **The main line** builds the drawn clock distribution of the specification's
 "Clock tree" section: `clk` on the south edge below the south member table,
