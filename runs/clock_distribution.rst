@@ -333,7 +333,9 @@ channels' address and write registers, the copy and stage registers, and the
 hash stage behind the receiver. Sign-off
 was not run, since setup missed by far, and the change was not kept. How
 much of the loss is the smaller buffers' and how much the spread from trial
-to trial was not separated, since no second trial of the change was run.
+to trial was not separated. A second sample at another thread count gives
+none: trial 12 run again from the tree stage at 7 threads wrote the same
+detailed-routing and final DEF as at 8 threads.
 
 Trial 22 (branch ``trial22``, commit 1f93c5f) let setup repair on the
 global routes give long late nets a wider spacing (an option of the router,
