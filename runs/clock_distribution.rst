@@ -278,11 +278,11 @@ line meets its column nodes, and a 20 nm patch. The router tapers wire well
 beyond the pin itself, so leaving the short lines at default width does not
 close the check, and the change was not kept.
 
-Trials 21 and 22
-----------------
+Trials 21 to 23
+---------------
 
-Both ran from trial 12's build (commit 43d13c6, whose views repeat trial
-12's), each in a build folder of its own, trial 21 at 7 threads and trial
+Each ran from trial 12's build (commit 43d13c6, whose views repeat trial
+12's) in a build folder of its own, trials 21 and 23 at 7 threads and trial
 22 at 8.
 
 Trial 21 (branch ``trial21``, commit b0a1a90) aims at the drawn trunk's
@@ -336,6 +336,28 @@ much of the loss is the smaller buffers' and how much the spread from trial
 to trial was not separated. A second sample at another thread count gives
 none: trial 12 run again from the tree stage at 7 threads wrote the same
 detailed-routing and final DEF as at 8 threads.
+
+Trial 23 (branch ``trial23``, commit 338af50) moved the same sizing into the
+ECO's first round on trial 12's routed block, on the extraction and ahead
+of the ECO's balance, so that the tree stage and the routing stay trial
+12's. It ran from detailed routing at 7 threads. The sizes came out 322 /
+120 / 48 leaves and 70 / 34 / 21 upper buffers (BUFx4 / x8 / x12). The
+first round's repair reached +2.0 ps on its estimate, but the reroute of
+the resized cells' nets, 615 clock nets among the repaired ones, left -28.9
+ps, and the later rounds ended at -16.8 ps (-451 ps in all). The tree's
+groups fell from 16.39 to 15.08 mW at SS with default activity (builder
+4.54 mW), the span read 64.5 / 45.6 ps, the latest register 439.9 / 285.2
+ps and the lead 55.7 / 37.0 ps, with 1,581 hold buffers and 30 overflow
+edges. Sign-off was not run, and the change was not kept.
+
+On both trials the smaller buffers cut about 1.3 mW of the tree's power at
+SS with default activity. The by-hand resizing of trial 12 cut 1.41 mW
+there, which scales to about 1.6 mW at the workload by the builder's two
+figures (6.59 mW at sign-off against 5.80 mW at SS). With the HB cells' 0.19 mW of release 1.3's
+split run (``runs/release_1_3_power.rst``), the drawn trunk would still end
+near 124.3 mW against the goal of 123.5 mW, before any setup it costs; its
+own 45 LVT trunk drivers and wide lines take 0.6 mW at the workload, which
+release 1.3's tree does not spend.
 
 Trial 22 (branch ``trial22``, commit 1f93c5f) let setup repair on the
 global routes give long late nets a wider spacing (an option of the router,

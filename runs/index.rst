@@ -57,6 +57,7 @@ clock trial 18           2b5fda0  routed      -20.1    -1,290.0   +10.1 FF   30 
 clock trial 19           2b5fda0  routed      -33.6    -3,217.4   +11.5 FF   40       0     12,384 um2
 clock trial 20           2b5fda0  routed      +4.6     0          +10.0 FF   30       0     12,233 um2
 clock trial 21           2b5fda0  routed      -39.8    -3,452.0   +10.5 FF   546      1     12,333 um2
+clock trial 23           2b5fda0  routed      -16.8    -451.2     +10.2 FF   30       0     12,218 um2
 1.2 tree, folded RTL     2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 release_signoff (1.3a)   2b5fda0  sign-off    +5.2     0          +10.1      33       0     12,442 um2
 power P1 (ECO, Vt)       2b5fda0  sign-off    +3.9     0          +10.2      33       n/a   12,439 um2
@@ -88,7 +89,8 @@ trial 12's those of commit 3cdd526, trials 13 to 19's those of commit
 2e4d6d5 on the branch ``trial13`` with the settings of each trial, trial
 16 left out since only its ECO changed and its figures are trial 15's
 within 0.2 ps, trial 20's those of the branch ``trial20``, trial 21's
-those of commit b0a1a90 on the branch ``trial21``,
+those of commit b0a1a90 on the branch ``trial21``, trial 23's those of
+commit 338af50 on the branch ``trial23``,
 and the last two rows are commit 2b5fda0's flow, the build of release 1.3,
 first in a build folder of its own and then as ``make signoff`` on a clean
 clone of the branch commit 3fc17e9, the first build of release 1.3).

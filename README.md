@@ -115,10 +115,11 @@ Open, each with its record:
   cell to its branch by measuring again, and left the short trunk lines at
   default width. Trial 15 reached the best span (56.1 / 38.7 ps) and half
   the hold buffers but lost 20 ps of setup in the flow, and none was kept.
-  Trial 21 sized the builder's buffers by the slew at their loads, which
-  cut the tree's power by 1.3 mW at SS (default activity) but ended at
-  -39.8 ps in the flow; trial 22's wider spacing for long late nets
-  changed no net. Neither was kept.
+  Trials 21 and 23 sized the builder's buffers by the slew at their loads,
+  in the tree stage and in the routed ECO. Each cut the tree's power by
+  1.3 mW at SS (default activity) but ended at -39.8 and -16.8 ps in the
+  flow, and even with that cut the trunk would end near 124.3 mW; trial
+  22's wider spacing for long late nets changed no net. None was kept.
 - `make trunk-rule` fails on the drawn trunk: on trial 12, TAPER pieces of
   up to 3.3 um on 4 of 27 nets, and on trial 20, which left the short lines
   at default width, pieces of up to 9.6 um at the centre lines' drivers.
