@@ -57,13 +57,19 @@ views repeat trial 12's, gave SIGNOFF OPEN: 28 checks passed, clocks and IR
 among them, and the two release goals open (setup, power). The own checks
 passed but for the clock tree check and `make trunk-rule`. It is not
 released (`runs/clock_distribution.rst`). Its view checksums are in
-`runs/views_trunk.sha256`. CI passed on a clean clone of commit b282d0b (7
-min 38 s at 4 threads, empty HOME); the commits after it change only
-documents. The own checks of `make signoff` gained the two mutant proof
-targets in commit f41ea4e. `make signoff` has not been run on the main line
-since, but `make own-checks THREADS=8` at commit a1e3e1a on trial 12's build
-(24 min) gave the results above, with both mutant proofs passing and both
-bad cases failing as they must.
+`runs/views_trunk.sha256`. CI passed on a clean clone of commit 795f08d (9
+min 29 s at 4 threads, empty HOME). `make signoff THREADS=8
+SIGNOFF_JOBS=8` on a clean clone of commit ae1c946 (build/ an empty link,
+the lock beside it) rebuilt the layout from synthesis with the view
+checksums of trial 12. Its first call lost the sign-off command to the
+machine's memory limit, because a second sign-off run was started beside
+it; a second call, which redid only the sign-off and the own checks (79
+min), gave SIGNOFF OPEN with `--record`: 27 checks passed and the two
+release goals open (setup +2.6 ps, power 126.04 mW). The own checks passed
+but for the clock tree check and `make trunk-rule`, both mutant proofs
+passing and every bad case failing as it must. `runs/signoff.csv` holds
+that run's recorded figures for `mesolite_spr`; its `mesolite_spr_walk_stall`
+rows are release 1.2's.
 
 The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
 the newest-copy select, member-table 0's chip enable stuck at 1) change
