@@ -58,7 +58,8 @@ among them, and the two release goals open (setup, power). The own checks
 passed but for the clock tree check and `make trunk-rule`. It is not
 released (`runs/clock_distribution.rst`). Its view checksums are in
 `runs/views_trunk.sha256`. CI passed on a clean clone of commit 795f08d (9
-min 29 s at 4 threads, empty HOME). `make signoff THREADS=8
+min 29 s at 4 threads, empty HOME); the commits after it change only
+documents and the recorded figures. `make signoff THREADS=8
 SIGNOFF_JOBS=8` on a clean clone of commit ae1c946 (build/ an empty link,
 the lock beside it) rebuilt the layout from synthesis with the view
 checksums of trial 12. Its first call lost the sign-off command to the
