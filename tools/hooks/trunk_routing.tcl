@@ -3,7 +3,11 @@
 # and only within one session, so each stage that routes gives it again to the nets of the trunk
 # lines, found by name. Lines of one level share a name prefix.
 proc trunk_routing {} {
-  global block trunk_net_pattern trunk_layers
+  global block clock_distribution trunk_net_pattern trunk_layers
+  if {$clock_distribution ne "trunk"} {
+    puts "trunk routing: no drawn trunk in this layout"
+    return
+  }
   set nets {}
   set levels [dict create]
   foreach net [$block getNets] {
