@@ -48,11 +48,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # CLOCK BALANCE
-  # The tree was balanced on the router's estimate, which the extraction reads 20 to 30 ps apart
-  # from one group of branches to another (trials 6 and 7 in runs/clock_distribution.rst), so the
-  # first round pads the early branches once more on the extracted arrivals, ahead of the repair,
-  # and only by whole steps, so that the latest register stays where it is.
-  if {$round == 0} {
+  # The drawn trunk's subtrees were balanced on the router's estimate, which the extraction reads
+  # 20 to 30 ps apart from one group of branches to another (trials 6 and 7 in
+  # runs/clock_distribution.rst), so the first round pads the early branches once more on the
+  # extracted arrivals, ahead of the repair, and only by whole steps, so that the latest register
+  # stays where it is. The builder's tree keeps the balance and write skew of the tree stage.
+  if {$round == 0 && $clock_distribution eq "trunk"} {
     set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
     foreach inst $kept {
       $inst setDoNotTouch 0

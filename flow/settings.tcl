@@ -9,6 +9,12 @@ set slvt_limit 0.35           ;# share of cells, taps and end caps aside
 set signal_layers M2-M7        ;# M1 carries the rails, and nothing goes above M7
 set clock_layers M4-M7
 
+# The clock distribution: builder for release 1.3's tree, which the tree builder grows from the
+# clock pin under the front-end strip (flow/cts_builder.tcl), or trunk for the drawn trunk from the
+# pin below the south member table (flow/cts_trunk.tcl, runs/clock_distribution.rst). Every stage
+# reads it, so a change rebuilds the layout from the floorplan.
+set clock_distribution builder
+
 # The kit's weakest drives and the flops without a scan twin stay out of repair.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
@@ -116,24 +122,43 @@ set balance_step 21.0          ;# median slow-corner delay that one such buffer 
 set balance_quantile 0.99      ;# share of the registers at or before the target arrival
 set balance_max_steps 3        ;# buffers in front of one cell in one round
 set balance_rounds 4
-
-# Drawn trunk. The widths are the second entries of the layers' width tables, since the kit's rules
-# forbid an even multiple of the minimum width, and the spacing is the wide-metal spacing, at
-# least twice each layer's minimum.
-set trunk_root_buffer BUFx24_ASAP7_75t_L   ;# root and half nodes
-set trunk_node_buffer BUFx16f_ASAP7_75t_L  ;# repeaters, centre and column nodes
-set trunk_tap_buffer BUFx12f_ASAP7_75t_L
 set trunk_rule clock_trunk
-set trunk_width {M4:M5 0.12 M6:M7 0.16}
-set trunk_spacing {M4:M7 0.072}
-set trunk_layers M6-M7
-set trunk_net_pattern {^clock_(root|centre|half|node)(_.*)?_net$}  ;# the lines above the taps
-
-# The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
+set write_skew_gates {core.bank*.channel.write_gate.icg*}  ;# clock gates of the bank channels' write registers
+set write_skew 21.0             ;# their clock against the other registers' target, one delay step
 set sram_clock_pin clk
-set sram_clock_lead 54.0         ;# at SS, about 32 ps at FF, from the macros' 50 ps hold
 set sram_clock_buffer BUFx12_ASAP7_75t_L  ;# a BUFx4 gave the macro clock pins 88 ps at typical
-set sram_tap_tolerance 6.0
+
+if {$clock_distribution eq "builder"} {
+  # Delay cells of the balance and their slow-corner delay into a clock gate or a tree buffer (2
+  # to 3 fF). A branch gets the one cell, or the fewest, closest to its room. An HB cell's delay
+  # comes from one slow stage: HB1xp67 to HB3xp67 take 0.26 to 0.30 fJ a cycle at typical and 0.33
+  # to 0.66 fF of input, against 0.65 fJ and 0.57 fF for each BUFx2 in a chain (Liberty at 2 fF),
+  # and their output slew stays under 50 ps at SS at that load. The HB cells are otherwise unused.
+  set balance_cells {BUFx2_ASAP7_75t_SL 21.0 HB1xp67_ASAP7_75t_SL 28.0 HB2xp67_ASAP7_75t_SL 39.0 HB3xp67_ASAP7_75t_SL 50.0}
+  # The builder's upper nets carry twice each layer's width and spacing, which the router cannot
+  # draw (the rule's widths are not in the layers' width tables), so they route at default width.
+  set trunk_scale *2
+  # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
+  set sram_clock_lead 50.0         ;# at SS, about 30 ps at FF, from the macros' 50 ps hold
+  set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
+  set sram_tap_tolerance 10.0
+} elseif {$clock_distribution eq "trunk"} {
+  # The widths are the second entries of the layers' width tables, since the kit's rules forbid an
+  # even multiple of the minimum width, and the spacing is the wide-metal spacing, at least twice
+  # each layer's minimum.
+  set trunk_root_buffer BUFx24_ASAP7_75t_L   ;# root and half nodes
+  set trunk_node_buffer BUFx16f_ASAP7_75t_L  ;# repeaters, centre and column nodes
+  set trunk_tap_buffer BUFx12f_ASAP7_75t_L
+  set trunk_width {M4:M5 0.12 M6:M7 0.16}
+  set trunk_spacing {M4:M7 0.072}
+  set trunk_layers M6-M7
+  set trunk_net_pattern {^clock_(root|centre|half|node)(_.*)?_net$}  ;# the lines above the taps
+  # The macros' clock pins hang on their region's tap, through one buffer.
+  set sram_clock_lead 54.0         ;# at SS, about 32 ps at FF, from the macros' 50 ps hold
+  set sram_tap_tolerance 6.0
+} else {
+  error "clock_distribution is $clock_distribution, not builder or trunk"
+}
 
 set hold_margin 10
 
@@ -157,8 +182,6 @@ set route_iterations 64
 # ECO
 set eco_setup_margin 12.0        ;# the specification's +10 ps goal and the flow's 2.1 ps optimism of release 1.2
 set eco_rounds 3
-set write_skew_gates {core.bank*.channel.write_gate.icg*}  ;# clock gates of the bank channels' write registers
-set write_skew 21.0             ;# their clock against the other registers, one delay step
 
 # VT RECOVERY
 # SLVT cells with setup slack to spare are swapped for the LVT cell of the same outline. Every path
