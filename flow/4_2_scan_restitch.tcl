@@ -119,7 +119,7 @@ proc visit {net gate} {
       if {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops $inst
       }
-    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
       set next [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
       if {$next ne "NULL"} {
         lappend branches [list $inst $next [expr {[string match ICG* $master] ? $inst : $gate}]]
