@@ -8,12 +8,13 @@ give what the top needs to place, connect, time and verify it.
 Views
 -----
 
-Release 1.3 has release 1.2's function and pins, built from synthesis on
-the branch ``release-1.3``. ``make handoff`` writes its views into
-``build/mesolite_spr/handoff/``. The figures below are those of release 1.3
-unless they name another release. The ``clk`` pin stays where releases 1.1
-and 1.2 have it. The main line moves it below the south member table, but
-no release has that position yet.
+Release 1.3 has release 1.2's function and pins, built from synthesis with
+the flow's default clock distribution. ``make handoff`` writes its views
+into ``build/mesolite_spr/handoff/``. The figures below are those of release
+1.3 unless they name another release. The ``clk`` pin stays where releases
+1.1 and 1.2 have it. The drawn trunk, which the flow builds only when its
+settings ask for it, moves the pin below the south member table; no release
+has that position.
 
 ================================= ==============================================
 File                              Contents

@@ -493,9 +493,14 @@ Tap tolerance            6 ps       4 ps       a macro pair against its goal
 Clock tree
 ~~~~~~~~~~
 
-This is the drawn distribution of the main line. Release 1.3 is built with
-release 1.2's tree on the folded RTL, because the drawn distribution missed
-setup margin and power against it (release notes, "Release 1.3").
+The flow builds one of two clock distributions, chosen by the setting
+``clock_distribution`` of the layout settings. ``builder``, the default, is
+release 1.3's tree: release 1.2's tree builder grows it from the pin under
+the front-end strip, with the four changes of the item on release 1.3
+below. ``trunk`` is the drawn distribution that the other items describe.
+The drawn distribution missed setup margin and power against the builder's
+tree (release notes, "Release 1.3"), so the default builds the released
+layout and the drawn trunk stays buildable for its record.
 
 - Clock gates stand at their registers. A gate whose registers span more than
   40 um, or number more than 64, is copied, one copy for each part of its
@@ -507,10 +512,11 @@ setup margin and power against it (release notes, "Release 1.3").
   clock. A gate that clocked a whole queue entry along the spine would
   otherwise see its clock about 200 ps before its registers, and its enable
   check would pay for that.
-- The clock pin stands on the south edge below the south member table's
-  channel, in the pocket under that table where no macro meets the die
-  edge, with a pin region of its own 4 um wide. The other south-edge ports
-  stay under the front-end strip.
+- For the drawn trunk the clock pin stands on the south edge below the
+  south member table's channel, in the pocket under that table where no
+  macro meets the die edge, with a pin region of its own 4 um wide. The
+  other south-edge ports stay under the front-end strip, and so does the
+  clock pin for the builder's tree.
 - A drawn trunk carries the clock from the pin to 18 taps: one in each north
   and south channel, one in the spine at each column and three in the
   front-end strip. A root buffer at the pin drives one line up the table's
@@ -590,16 +596,16 @@ setup margin and power against it (release notes, "Release 1.3").
   goal asks of release 1.2's 125.0 mW. Measured on the best trial, power
   rose to 128.8 mW instead, most of it in clock gate copies that ended at
   the largest size (the run record of the clock distribution).
-- Release 1.3 is built on the branch ``release-1.3`` with release 1.2's
-  tree and four changes. Each clock gate is set, once the tree is built, to
+- Release 1.3 (``builder``) has release 1.2's tree and four changes. Each clock gate is set, once the tree is built, to
   the smallest size whose loads see at most 45 ps of slew at SS. The balance
   uses the one delay cell closest to each branch's room (BUFx2 or HB1xp67
   to HB3xp67). Those delays hold for loads of 2 to 3 fF. In front of a DC
   clock gate (6 to 7 fF at CLK) an HB1xp67 took 55 ps and a BUFx2 29 ps in
   the drawn trunk's trials 13 and 14, which the balance's rounds measure
-  again but a single padding step does not. The bank channels' write registers are clocked 21 ps after
-  the target. The ECO keeps 12 ps of setup margin and the Vt recovery
-  follows it. Before those runs the branch's specification expected about
+  again but a single padding step does not. The bank channels' write
+  registers are clocked 21 ps after the target, by the tree stage's balance.
+  The ECO keeps 12 ps of setup margin and the Vt recovery follows it. Before
+  those runs the specification expected about
   1.2 mW from the gate sizing, 1.0 mW from the delay cells, 0.15 mW from
   the Vt recovery and a cost of 0.1 to 0.3 mW for the margin. Measured at
   the workload, clock power fell by 2.2 mW with the first two together and
