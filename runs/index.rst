@@ -65,6 +65,7 @@ power P2 (gates, HB)     2b5fda0  sign-off    +0.3     0          +10.0      38 
 power S (gates alone)    2b5fda0  sign-off    -5.4     -12.5      +12.1      140      0     12,210 um2
 power P3 (write skew)    2b5fda0  sign-off    +11.2    0          +10.1      44       n/a   12,212 um2
 power P4 (macro taps)    2b5fda0  routed      +9.8     0          +10.0 FF   40       0     12,273 um2
+power P5 (tap nets)      2b5fda0  routed      +6.6     0          +10.7 FF   40       0     12,345 um2
 release_signoff (1.3)    2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
@@ -94,9 +95,10 @@ commit 338af50 on the branch ``trial23``,
 and the last two rows are commit 2b5fda0's flow, the build of release 1.3,
 first in a build folder of its own and then as ``make signoff`` on a clean
 clone of the branch commit 3fc17e9, the first build of release 1.3).
-``release_1_3_power.rst`` has the trials P1 to P4 of the second build, run
+``release_1_3_power.rst`` has the trials P1 to P5 of the second build, run
 from that build's detailed placement with the branch's scripts up to commit
-8f44ae7, and its ``make signoff`` on a clean clone of 8f44ae7, whose layout
+8f44ae7 (P5 with those of commit 42829ce on the branch ``rel13-p5``, which
+builds the same tree from the main line's scripts), and its ``make signoff`` on a clean clone of 8f44ae7, whose layout
 is P3's; sign-off ran ``--only slack,power,clocks,electrical`` on P1 to
 P3 and on the split run S (branch ``rel13-split``, commit 2d3938a). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route

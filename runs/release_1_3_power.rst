@@ -1,5 +1,5 @@
 Release 1.3, second build: clock power and setup margin
-======================================================
+=======================================================
 
 The first build of release 1.3 (commit ``3fc17e9``, release 1.2's tree on the
 folded RTL) signed off OPEN on its two goals: setup at SS in ``func`` +5.2
@@ -58,6 +58,7 @@ P1      ECO margin 12 ps, 3 rounds; Vt recovery +6.4      +3.9      124.60    1,
 P2      gate sizing by slew; HB delay cells     +0.8      +0.3      122.66    2,023   12.2% 38     12,433
 P3      write registers' clock 21 ps later      +12.0     +11.2     122.54    3,140   11.2% 44     12,212
 P4      macro taps aim at 54 ps, move up a lvl  +9.8      not run   not run   1,892   10.6% 40     12,273
+P5      P4's goal, taps at their nets' drivers  +6.6      not run   not run   3,878   9.4%  40     12,345
 ======= ======================================= ========= ========= ========= ======= ===== ====== ========
 
 Own clock check, SS / FF (span, latest register, macro lead; the
@@ -71,6 +72,7 @@ P1      78.0 / 53.3     478.8 / 308.3   45.2 / 29.1
 P2      70.0 / 46.5     480.2 / 306.0   39.9 / 24.8
 P3      91.9 / 67.0     493.8 / 319.2   34.2 / 22.3
 P4      124.5 / 77.3    530.8 / 331.6   58.9 / 36.1
+P5      83.7 / 65.7     491.0 / 320.7   48.6 / 13.5
 ======= =============== =============== ===============
 
 Hold at FF was +10.0 to +10.2 ps at sign-off on P1 to P3, and the clocks
@@ -112,6 +114,33 @@ and 41.7 ps against 60; port skew at most 31 ps against 44.5).
   the flow's setup ended at +9.8 ps. Bank 4's and 5's macros, on one tap
   net, read 400 ps on the router's estimate and 448 to 458 ps on the
   extraction. P4 was not signed off and not kept.
+
+- **P5** keeps P4's goal and places each macro tap at the driver of the
+  tree net it hangs on, so that the wire down to the macros is the tap's
+  own net and the registers on that net see only the tap's input (branch
+  ``rel13-p5``, commit 42829ce, run from the detailed placement of the
+  release build at 7 threads). The taps took levels 1 to 4 of their paths,
+  and banks 4, 5 and 7 share one tap net at the spine. We judged it at
+  global routing with ``make clock-check-route`` against P3's global-route
+  database on the same estimate:
+
+  ============================ ================= =================
+  Global-route estimate        P3                P5
+  ============================ ================= =================
+  Span SS / FF                 100.2 / 62.8 ps   92.2 / 61.1 ps
+  Latest register SS / FF      529.5 / 328.8 ps  522.4 / 325.0 ps
+  Macro lead SS / FF           35.1 / 22.7 ps    49.7 / 12.1 ps
+  ============================ ================= =================
+
+  The registers gained 7 to 8 ps at SS, as intended, and the lead came into
+  the SS band, but at FF it fell to 12 ps. The tap's path is now mostly
+  wire, up to about 100 um from the spine to bank 7's macros, and wire
+  delay does not shrink with the cells at FF, so the lead at FF no longer
+  follows the 0.6 ratio that the band assumes. The finished layout bore
+  this out (table above, flow extraction), and its flow report put the
+  clock-pin slew of bank 7's macros at 246 ps at TT, with 16 clock pins over
+  the 60 ps limit. P5 was not signed off and not kept. A lead that holds at
+  both corners must come from cells on the tap's path, not from wire.
 
 Decision
 --------
@@ -187,5 +216,7 @@ What was not done
 - The trials ran once each at 7 threads; trials of one design spread by up
   to about 20 ps of setup from run to run, so P1's and P2's setup losses are
   not attributed to their changes.
-- P4's tap move was not combined with a tap on a lower net of its own, which
-  is what its span loss points to.
+- P5 put P4's taps on nets of their own and lost the FF lead to the wire. A
+  tap path made of cells from the upper net down to the macros (an
+  isolating buffer at the upper net and the tap buffer at the macros) was
+  not tried.
