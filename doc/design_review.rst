@@ -386,7 +386,8 @@ clock stage and the sign-off command's timing rules.
        um on 4 of 27 nets beside 1,250 um on the rule, open); ``make
        trunk-rule-bad``; sign-off drc and routing passed on trial 12 (full
        sign-off, ``runs/clock_distribution.rst``). Release 1.3 keeps release
-       1.2's tree, whose rule nets stay TAPER.
+       1.2's tree, whose rule nets stay TAPER: ``make trunk-rule`` fails on
+       its 250 rule nets, all 9,301 entries TAPER (open).
    * - C2
      - Locking the patched bench makes release 1.2's ``make signoff`` fail
        its lock check on a clone of 971f8df, and ECO rules left on the main

@@ -37,11 +37,13 @@ tree, so the layout with the better sign-off result was released
 Build
 ~~~~~
 
-Release 1.3 is built from commit 8f44ae7 on the branch ``release-1.3``.
-``make signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of it, with an
-empty build folder and the lock beside it, rebuilds it from synthesis,
-signs it off with ``--record`` and runs the own checks. The thread count
-must stay at 7 for the views to repeat their checksums. A first build of
+Release 1.3 was built from commit 8f44ae7 on the branch ``release-1.3``,
+and the main line builds the same layout from commit c5fd919 on, with the
+setting ``clock_distribution`` at its default, ``builder``. ``make signoff
+THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of either, with an empty build
+folder and the lock beside it, rebuilds it from synthesis, signs it off
+with ``--record`` and runs the own checks. The thread count must stay at 7
+for the views to repeat their checksums. A first build of
 release 1.3 from commit 3fc17e9 signed off OPEN on both goals (setup +5.241
 ps, power 125.02 mW); it is superseded, and its view checksums are kept in
 ``runs/views_1_3_first.sha256``.
@@ -61,6 +63,21 @@ leakage 2.86 mW. The own checks then passed but for the clock tree check,
 so make exited non-zero for that reason alone. The layout is the one of
 trial P3 in ``runs/release_1_3_power.rst``, which the clean run repeated
 stage for stage.
+
+The main line repeated this run. ``make signoff THREADS=7 SIGNOFF_JOBS=8``
+on a clean clone of c5fd919 (1 h 44 min) rebuilt the netlist and every
+layout database up to the routed ECO with the checksums of P3's build,
+repeated every view checksum, and gave the same verdict and figures:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1159 s
+   PASS  clocks       10 of 10 items passed, 3035 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks gave the results below and ``make trunk-rule`` failed on
+the builder's 250 rule nets, all TAPER (known weaknesses).
 
 Own checks
 ~~~~~~~~~~
@@ -125,7 +142,7 @@ Views
 
 The views are in ``build/mesolite_spr/handoff/`` of the release build. None
 of them is committed. Checksums of the release run, also in
-``runs/views_1_3.sha256`` on the release branch:
+``runs/views_1_3.sha256``:
 
 ================================ ============ ================================================================
 File                             Size (bytes) sha256
@@ -151,6 +168,11 @@ Known weaknesses
 - The clock budgets of the specification are missed further than in the
   first build: the register span, the latest register and the macro lead
   (``signoff/pending``).
+- The tree's upper nets carry a rule of twice each layer's width and
+  spacing, which is not in the layers' width tables, so all 9,301 routed
+  entries of the 250 rule nets are TAPER and the tree is routed at default
+  width and spacing, as in releases 1.1 and 1.2 (``make trunk-rule``
+  fails).
 - The two mutant survivors of release 1.2 are unchanged: both change
   ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
   other difference. On the main line, after this release, the port proofs

@@ -10,17 +10,19 @@ leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 47,000 synthesized cells and 20 SRAM macros.
 
 ![Placement of the release 1.3 layout, cells coloured by group](doc/images/layout_1_3.png)
-![The main line's drawn clock trunk over the floorplan](doc/images/clock.png)
+![Release 1.3's clock tree over the floorplan, nets by level from the clk pin](doc/images/clock_1_3.png)
 
 The first picture is the placement of the release 1.3 layout (commit
 8f44ae7 on the branch `release-1.3`, drawn by `make readme-picture` on the
 clean clone of the release run): the front-end strip, the spine and the
 eight bank and two member-table channels between the 20 macros. The second
-is the main line's drawn clock trunk (trial 12, commit 3cdd526, `make
-clock-picture` on a build of commit 43d13c6 whose views repeat trial 12's): the root from the `clk` pin below the south member table up
-to the spine, the centre and column lines along it, and a line to each of
-the 18 taps. The release 1.2 picture with the ECO's cells in red is
-`doc/images/layout_1_2.png`.
+is release 1.3's clock tree over the floorplan: the 250 upper tree nets by
+their level from the `clk` pin at the bottom left, and the ten macro clock
+buffers with their nets (`make readme-picture` draws it; the committed
+picture was drawn by `scripts/clock_picture.py` from the final DEF of the
+build of trial P3, whose views repeat release 1.3's). The drawn trunk's
+picture (trial 12) is `doc/images/clock.png`, and release 1.2's placement
+with the ECO's cells in red is `doc/images/layout_1_2.png`.
 
 ## Status
 
@@ -28,49 +30,53 @@ the 18 taps. The release 1.2 picture with the ECO's cells in red is
 walk-stall change folded into the RTL, built from synthesis on release 1.2's
 clock tree with the clock gates sized by slew, HB delay cells in the
 balance, the bank channels' write registers clocked 21 ps late, a 12 ps ECO
-margin and a Vt recovery stage, from commit 8f44ae7 on the branch
-`release-1.3` (`runs/release_1_3_power.rst`). `make signoff THREADS=7
-SIGNOFF_JOBS=8` as one command on a clean clone of 8f44ae7 (build/ an empty
-link, the lock beside it, 82 min) gave **SIGNOFF PASS** with `--record`: 28
-checks passed, both release goals among them (setup +11.17 ps, power 122.54
-mW), and the view check repeated every published checksum. The own checks
-passed but for the clock tree check (span, latest register and macro lead,
-below), so make exited non-zero for that reason alone and the release is
-not signed off in full. CI passed on a clean clone of 8f44ae7 (12 min 15 s
-at 4 threads, empty HOME). The first build of release 1.3 (commit 3fc17e9,
-SIGNOFF OPEN on both goals) is superseded. A split run with the gate sizing
-alone (branch `rel13-split`, sign-off `--only` power among others) put its
-share of the power saving at 1.75 mW and the HB cells' at 0.19 mW more.
+margin and a Vt recovery stage (`runs/release_1_3_power.rst`). It was
+released from commit 8f44ae7 on the branch `release-1.3`, where `make
+signoff THREADS=7 SIGNOFF_JOBS=8` as one command on a clean clone (82 min)
+gave **SIGNOFF PASS** with `--record`: 28 checks passed, both release goals
+among them (setup +11.17 ps, power 122.54 mW), and the view check repeated
+every published checksum. The own checks passed but for the clock tree
+check (span, latest register and macro lead, below), so make exited
+non-zero for that reason alone and the release is not signed off in full.
 
-**The main line** builds the drawn clock distribution of the specification's
-"Clock tree" section: `clk` on the south edge below the south member table,
-a trunk of LVT lines to 18 taps with a legal wide rule, one builder subtree
-per tap, a balance on the router's estimate and again on the extraction in
-the ECO, a one-step skew on the bank channels' write registers, and the
-macro pairs on their region's tap. Its latest routed trial (trial 12, which also sizes each clock gate by
-the slew at its loads) has setup +2.6 ps and 126.04 mW at sign-off (`--only
-slack,power,electrical`), a register span of 65.7 / 41.7 ps, a latest
-arrival of 438.9 / 282.2 ps, a macro lead of 52.4 / 36.1 ps at SS / FF,
-1,486 hold buffers, 11.9% SLVT and 30 overflow edges. The sign-off command
-in full (`-j 8`, without `--record`) on a build of commit 43d13c6, whose
-views repeat trial 12's, gave SIGNOFF OPEN: 28 checks passed, clocks and IR
-among them, and the two release goals open (setup, power). The own checks
-passed but for the clock tree check and `make trunk-rule`. It is not
-released (`runs/clock_distribution.rst`). Its view checksums are in
-`runs/views_trunk.sha256`. CI passed on a clean clone of commit 795f08d (9
-min 29 s at 4 threads, empty HOME); the commits after it change only
-documents and the recorded figures. `make signoff THREADS=8
-SIGNOFF_JOBS=8` on a clean clone of commit ae1c946 (build/ an empty link,
-the lock beside it) rebuilt the layout from synthesis with the view
-checksums of trial 12. Its first call lost the sign-off command to the
-machine's memory limit, because a second sign-off run was started beside
-it; a second call, which redid only the sign-off and the own checks (79
-min), gave SIGNOFF OPEN with `--record`: 27 checks passed and the two
-release goals open (setup +2.6 ps, power 126.04 mW). The own checks passed
-but for the clock tree check and `make trunk-rule`, both mutant proofs
-passing and every bad case failing as it must. `runs/signoff.csv` holds
-that run's recorded figures for `mesolite_spr`; its `mesolite_spr_walk_stall`
-rows are release 1.2's.
+**The main line builds release 1.3** since commit c5fd919. One setting,
+`clock_distribution` in `flow/settings.tcl`, chooses the clock distribution:
+`builder`, the default, is release 1.3's tree, and `trunk` the drawn trunk.
+`make signoff THREADS=7 SIGNOFF_JOBS=8` as one command on a clean clone of
+commit c5fd919 (build/ an empty link under `/var/cache`, the lock beside
+it, 1 h 44 min) rebuilt release 1.3 stage for stage: the synthesized
+netlist and the layout databases up to the routed ECO had the checksums of
+the build of trial P3, whose views are release 1.3's, and the view check
+repeated every published checksum. The sign-off command
+gave **SIGNOFF PASS** with `--record`: 28 checks passed, the goals among
+them (setup +11.17 ps, power 122.54 mW). The own checks passed but for the
+clock tree check (release 1.3's figures below) and `make trunk-rule` (the
+builder's 250 rule nets, all TAPER), both mutant proofs passing and every
+bad case failing as it must, so make exited non-zero for those two reasons
+alone. `runs/signoff.csv` holds that run's recorded figures for
+`mesolite_spr`; its `mesolite_spr_walk_stall` rows are release 1.2's.
+
+**The drawn trunk** (`clock_distribution trunk`) is the clock distribution
+of the specification's "Clock tree" section: `clk` on the south edge below
+the south member table, a trunk of LVT lines to 18 taps with a legal wide
+rule, one builder subtree per tap, a balance on the router's estimate and
+again on the extraction in the ECO, a one-step skew on the bank channels'
+write registers, and the macro pairs on their region's tap. Its best
+routed trial (trial 12, which also sizes each clock gate by the slew at its
+loads) has setup +2.6 ps and 126.04 mW at sign-off, a register span of 65.7
+/ 41.7 ps, a latest arrival of 438.9 / 282.2 ps, a macro lead of 52.4 /
+36.1 ps at SS / FF, 1,486 hold buffers, 11.9% SLVT and 30 overflow edges.
+`make signoff THREADS=8 SIGNOFF_JOBS=8` on a clean clone of commit ae1c946,
+when the main line built the trunk, gave SIGNOFF OPEN with `--record` on the
+two release goals (27 checks passed), and the own checks passed but for the
+clock tree check and `make trunk-rule`. It is not released
+(`runs/clock_distribution.rst`). With the setting at `trunk`, `make
+check-views THREADS=8` on a clone of commit 0aa32fd rebuilt it with every
+view checksum of trial 12 (`runs/views_trunk.sha256`).
+
+CI passed on a clean clone of commit 6ba9f36 (10 min 0 s at 4 threads,
+empty HOME); the commits after it change only documents, tool notes, the
+open items and the recorded figures.
 
 The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
 the newest-copy select, member-table 0's chip enable stuck at 1) change
@@ -90,7 +96,7 @@ re-running their sign-off needs the lock of that day. `make signoff
 THREADS=8 SIGNOFF_JOBS=8` on a clean clone of 971f8df (2 h 17 min) gave
 SIGNOFF PASS for both, and the own clock tree check failed on both.
 
-| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7) | Main line, trial 12 (3cdd526) | Run |
+| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7, main line c5fd919) | Drawn trunk, trial 12 (3cdd526) | Run |
 |---|---|---|---|---|---|
 | Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +2.6 ps | sign-off |
 | Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.8 ps at FF | sign-off |
@@ -116,7 +122,13 @@ Open, each with its record:
 - The clock budgets of the specification: no layout meets all of them.
   Release 1.3's write-register skew, which brought setup over its goal,
   costs 21 ps of span. The drawn trunk met the insertion budgets on trial 6
-  and the FF span on trial 8, but those trials missed setup.
+  and the FF span on trial 8, but those trials missed setup. On release
+  1.3's tree, macro taps isolated from the tree nets by a small buffer
+  (trials P6 to P8) brought the macro lead to 47.1 / 33.7 ps and 52.0 /
+  36.9 ps, each 0.9 ps outside one band, and cut the span by 7 ps and the
+  hold buffers from 3,140 to about 1,200; the FF lead follows the SS lead at
+  about 0.71 there, so the bands overlap only between about 48 and 50.5 ps
+  at SS. P6 signed off at +7.8 ps, short of the setup goal. None was kept.
 - The drawn trunk's goals: trial 12 has +2.6 ps and 126.04 mW at sign-off.
   Trials 13 to 20 added HB delay cells to its balance, fitted each delay
   cell to its branch by measuring again, and left the short trunk lines at
@@ -127,9 +139,13 @@ Open, each with its record:
   1.3 mW at SS (default activity) but ended at -39.8 and -16.8 ps in the
   flow, and even with that cut the trunk would end near 124.3 mW; trial
   22's wider spacing for long late nets changed no net. None was kept.
-- `make trunk-rule` fails on the drawn trunk: on trial 12, TAPER pieces of
-  up to 3.3 um on 4 of 27 nets, and on trial 20, which left the short lines
-  at default width, pieces of up to 9.6 um at the centre lines' drivers.
+- `make trunk-rule` fails on release 1.3: the builder's 250 upper tree nets
+  carry a rule of twice each layer's width and spacing, which is not in the
+  layers' width tables, so all 9,301 of their routed entries are TAPER and
+  the tree is routed at default width (finding C1). It fails on the drawn
+  trunk too: on trial 12, TAPER pieces of up to 3.3 um on 4 of 27 nets, and
+  on trial 20, which left the short lines at default width, pieces of up to
+  9.6 um at the centre lines' drivers.
 - Global-route overflow (44 edges on release 1.3, 30 on trial 12); detailed
   routing is clean.
 - The spine-centre logic has no placement region (`runs/spine_placement.rst`).
@@ -163,8 +179,9 @@ place`, `make final`, `make handoff`, `make check-views`, `make walk-gap`,
 (outside CI), and `make signoff`, which rebuilds the design from synthesis,
 runs the sign-off command with `--record` and then the own checks, the two
 mutant proof targets among them. Release 1.3 is rebuilt with `make signoff
-THREADS=7 SIGNOFF_JOBS=8` on a clean clone of the branch `release-1.3`; its
-views repeat their checksums only at that thread count.
+THREADS=7 SIGNOFF_JOBS=8` on a clean clone; its views repeat their checksums
+only at that thread count. The drawn trunk is built with
+`clock_distribution` set to `trunk` in `flow/settings.tcl`, at 8 threads.
 
 `build/` is where everything is built; make it a link to a scratch folder
 before the first run. The flow reads the ASAP7 platform from the installed
