@@ -378,12 +378,32 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# Hangs a macro tap's isolating buffer on a tree net and places it at that net's driver.
+proc tap_on {isolation net} {
+  set input [$isolation findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [[net_driver $net] getLocation] driver_x driver_y
+  $isolation setLocation $driver_x $driver_y
+}
+
 # MACRO TAPS
 # Each macro pair hangs on one buffer between its two clock pins. The buffer's input moves along the
-# tree path above the channel register nearest the pins until the pins arrive close to the channel
-# registers' mean arrival less the lead. The routed estimate reads the tap's branch wire, which
-# a pick by the tap's own arrival misses by up to 100 ps.
+# tree path above the channel register nearest the pins until the pins arrive close to the mean
+# arrival of all registers less the lead, as the clock budgets measure it. The routed estimate
+# reads the tap's branch wire, which a pick by the tap's own arrival misses by up to 100 ps.
 set taps [open $reports/4_1_sram_taps.txt w]
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    lappend arrivals [pin_arrival $clock_pin]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts $taps [format "register mean %.1f ps at SS on the router's estimate, %d registers" $register_mean [llength $arrivals]]
 global_route -start_incremental
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -425,7 +445,7 @@ foreach region [$block getRegions] {
       set nearest_distance $distance
     }
   }
-  set goal [expr {$total / $count - $sram_clock_lead}]
+  set goal [expr {$register_mean - $sram_clock_lead}]
 
   # Path from the leaf up to the root buffer, without inverted nets. A tap's wire down to the macros
   # would slow a net of the balance's small delay buffers for all its registers, so those are left out.
@@ -444,7 +464,7 @@ foreach region [$block getRegions] {
   for {set index 0} {$index < [llength $path]} {incr index} {
     foreach iterm [[lindex $path $index] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set error [expr {abs([pin_arrival $iterm] + $sram_buffer_delay - $goal)}]
+        set error [expr {abs([pin_arrival $iterm] + 2 * $sram_buffer_delay - $goal)}]
         if {$best_error eq "" || $error < $best_error} {
           set level $index
           set best_error $error
@@ -462,7 +482,15 @@ foreach region [$block getRegions] {
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -buffer_name $name -net_name $name \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set tap [net_driver [[lindex $pair 0] getNet]]
-  set buffer_input [$tap findITerm A]
+
+  # A small buffer at the tree net's driver takes the wire down to the tap, so that the registers
+  # on that net see only its input, and the tap at the macros keeps their clock slew low.
+  lassign [[net_driver [lindex $path $level]] getLocation] driver_x driver_y
+  insert_buffer -buffer_cell $sram_isolation_buffer -load_pins [list [timing_pin [$tap findITerm A]]] \
+    -buffer_name ${name}_isolation -net_name ${name}_isolation \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+  set isolation [net_driver [[$tap findITerm A] getNet]]
+  set buffer_input [$isolation findITerm A]
 
   # Move the tap up or down the path until the pins arrive within the tolerance. A level is worth
   # 40 to 60 ps, so a pin that stays late moves up as long as it lands no more than two tolerances
@@ -471,16 +499,14 @@ foreach region [$block getRegions] {
   while {abs($error) > $sram_tap_tolerance} {
     set next [expr {$error > 0 ? $level + 1 : $level - 1}]
     if {$next < 0 || $next >= [llength $path]} break
-    $buffer_input disconnect
-    $buffer_input connect [lindex $path $next]
+    tap_on $isolation [lindex $path $next]
     set next_error [expr {[pair_arrival $pair] - $goal}]
     set better [expr {abs($next_error) < abs($error)}]
     if {$error > 0 && $next_error >= -2 * $sram_tap_tolerance} {
       set better 1
     }
     if {!$better || ($error < 0 && $next_error > $sram_tap_tolerance)} {
-      $buffer_input disconnect
-      $buffer_input connect [lindex $path $level]
+      tap_on $isolation [lindex $path $level]
       break
     }
     set level $next
@@ -488,9 +514,25 @@ foreach region [$block getRegions] {
     if {$error < 0} break
   }
 
-  # A pin still early by more than the tolerance gets delay buffers in front of the tap.
+  # A pair still late by more than the tolerance takes the next level up, and the delay cells
+  # closest to its room in front of the tap.
   set error [expr {[pair_arrival $pair] - $goal}]
   set added 0
+  if {$error > $sram_tap_tolerance && $level + 1 < [llength $path]} {
+    incr level
+    tap_on $isolation [lindex $path $level]
+    set error [expr {[pair_arrival $pair] - $goal}]
+    lassign [[$buffer_input getInst] getLocation] tap_x tap_y
+    foreach cell [balance_pick [expr {-$error}]] {
+      incr balance_count
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins [list [timing_pin $buffer_input]] \
+        -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+    }
+    set error [expr {[pair_arrival $pair] - $goal}]
+  }
+
+  # A pin still early by more than the tolerance gets delay buffers in front of the tap.
   while {$error < -$sram_tap_tolerance && $added < $balance_max_steps} {
     incr balance_count
     incr added

@@ -138,10 +138,14 @@ if {$clock_distribution eq "builder"} {
   # The builder's upper nets carry twice each layer's width and spacing, which the router cannot
   # draw (the rule's widths are not in the layers' width tables), so they route at default width.
   set trunk_scale *2
-  # The macros' clock pins hang on a tree net ahead of their channel registers, through one buffer.
-  set sram_clock_lead 50.0         ;# at SS, about 30 ps at FF, from the macros' 50 ps hold
-  set sram_buffer_delay 15.0     ;# slow-corner delay of that buffer, for the first pick of the net
-  set sram_tap_tolerance 10.0
+  # The macros' clock pins hang on a tree net ahead of their channel registers, through a small
+  # buffer at that net's driver and the tap at the macros. The lead is aimed on the router's
+  # estimate, which reads it about 2 ps above the extraction; the FF lead comes to about 0.71 of
+  # the SS lead on such a tap.
+  set sram_clock_lead 57.0         ;# at SS on the estimate, from the mean of all registers
+  set sram_buffer_delay 15.0     ;# slow-corner delay of the tap, for the first pick of the net
+  set sram_isolation_buffer BUFx4_ASAP7_75t_L
+  set sram_tap_tolerance 6.0     ;# the specification's tap tolerance at SS
 } elseif {$clock_distribution eq "trunk"} {
   # The widths are the second entries of the layers' width tables, since the kit's rules forbid an
   # even multiple of the minimum width, and the spacing is the wide-metal spacing, at least twice
