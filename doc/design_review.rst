@@ -412,14 +412,16 @@ clock stage and the sign-off command's timing rules.
        under the 28 ps that the macros' 50 ps hold needs.
      - medium
      - The band is set from FF, 28 to 36 ps at FF and 48 to 60 ps at SS,
-       aiming at 54 ps; each pair's buffer stands at its macros.
+       aiming at 54 ps; each pair's buffer stands at its macros, and in
+       release 1.3's third build a small buffer at the tree net feeds it.
      - Own clock check at both corners: the drawn trunk's trial 10 gives
        50.7 ps at SS and 35.1 ps at FF, in the band, and trial 12 52.4 and
-       36.1 ps, 0.1 ps over at FF; release 1.3 gives 34.2
-       and 22.3 ps, under both bands (open), and a trial that aimed its taps
-       at 54 ps gave 58.9 and 36.1 ps but lost span and setup
-       (``runs/release_1_3_power.rst``, P4). Sign-off hold at FF passes on
-       release 1.3 (+10.1 ps, release notes).
+       36.1 ps, 0.1 ps over at FF; release 1.3's second build gave 34.2 and
+       22.3 ps, under both bands, and its third build gives 52.0 and
+       36.9 ps, 0.9 ps over the FF band and above the 28 ps that the hold
+       needs (open). Trials P4 to P8 of ``runs/release_1_3_power.rst`` show
+       why the FF band is hard to hold with the SS one. Sign-off hold at FF
+       passes on release 1.3 (release notes).
    * - C5
      - A 10% cut of power does not follow from the changes named, and zero
        overflow has no change behind it.

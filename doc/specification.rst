@@ -596,8 +596,9 @@ layout and the drawn trunk stays buildable for its record.
   goal asks of release 1.2's 125.0 mW. Measured on the best trial, power
   rose to 128.8 mW instead, most of it in clock gate copies that ended at
   the largest size (the run record of the clock distribution).
-- Release 1.3 (``builder``) has release 1.2's tree and four changes. Each clock gate is set, once the tree is built, to
-  the smallest size whose loads see at most 45 ps of slew at SS. The balance
+- Release 1.3 (``builder``) has release 1.2's tree and four changes. Each
+  clock gate is set, once the tree is built, to the smallest size whose
+  loads see at most 45 ps of slew at SS. The balance
   uses the one delay cell closest to each branch's room (BUFx2 or HB1xp67
   to HB3xp67). Those delays hold for loads of 2 to 3 fF. In front of a DC
   clock gate (6 to 7 fF at CLK) an HB1xp67 took 55 ps and a BUFx2 29 ps in
@@ -614,6 +615,19 @@ layout and the drawn trunk stays buildable for its record.
   gate sizing alone measured the two apart: the gate sizing took 1.75 mW,
   1.19 mW of it through a shorter balance, and the delay cells 0.19 mW more
   in all (0.47 mW of clock power).
+- In release 1.3's third build each macro pair aims at the mean arrival of
+  all registers less 57 ps at SS on the router's estimate, within the tap
+  tolerance of 6 ps. A BUFx4 at the driver of the tree net that the pair
+  hangs on drives the wire down to the pair's BUFx12, which stays at the
+  macros, so the registers on that net see only a small input and the
+  macros keep a low clock slew. Such a tap path holds more wire than the
+  register branches, so the FF lead is about 0.71 of the SS lead instead
+  of 0.6, and the two bands overlap only between about 48 and 50.5 ps at
+  SS. The estimate reads the lead about 2 ps above the extraction. Taps on
+  the upper tree nets without a buffer of their own delayed the registers
+  below them, and taps placed at those nets' drivers left the macros a
+  clock slew of 246 ps at TT (the run record of release 1.3's power, trials
+  P4 to P8).
 - The scan chains are stitched again once the tree is built, in the tree's
   depth-first order, so that neighbours in a chain share a leaf or the next
   leaf of one parent, and the chains stay of equal length with the same ends.

@@ -59,6 +59,9 @@ P2      gate sizing by slew; HB delay cells     +0.8      +0.3      122.66    2,
 P3      write registers' clock 21 ps later      +12.0     +11.2     122.54    3,140   11.2% 44     12,212
 P4      macro taps aim at 54 ps, move up a lvl  +9.8      not run   not run   1,892   10.6% 40     12,273
 P5      P4's goal, taps at their nets' drivers  +6.6      not run   not run   3,878   9.4%  40     12,345
+P6      P4's goal, a BUFx4 at each tap's net    +8.2      +7.8      122.55    1,198   10.8% 34     12,071
+P7      P6, taps at 57 ps, tolerance 6 ps       +11.4     +11.3     122.58    1,156   10.5% 41     12,084
+P8      P6, taps at 55 ps, tolerance 6 ps       +2.8      not run   not run   1,315   9.9%  36     12,135
 ======= ======================================= ========= ========= ========= ======= ===== ====== ========
 
 Own clock check, SS / FF (span, latest register, macro lead; the
@@ -73,6 +76,9 @@ P2      70.0 / 46.5     480.2 / 306.0   39.9 / 24.8
 P3      91.9 / 67.0     493.8 / 319.2   34.2 / 22.3
 P4      124.5 / 77.3    530.8 / 331.6   58.9 / 36.1
 P5      83.7 / 65.7     491.0 / 320.7   48.6 / 13.5
+P6      84.6 / 60.5     495.6 / 318.7   47.1 / 33.7
+P7      84.7 / 60.7     496.2 / 318.3   52.0 / 36.9
+P8      89.0 / 67.0     496.6 / 320.9   43.7 / 31.2
 ======= =============== =============== ===============
 
 Hold at FF was +10.0 to +10.2 ps at sign-off on P1 to P3, and the clocks
@@ -141,6 +147,33 @@ and 41.7 ps against 60; port skew at most 31 ps against 44.5).
   clock-pin slew of bank 7's macros at 246 ps at TT, with 16 clock pins over
   the 60 ps limit. P5 was not signed off and not kept. A lead that holds at
   both corners must come from cells on the tap's path, not from wire.
+- **P6** keeps each tap at its macros, as P4 does, and puts a BUFx4 (LVT)
+  at the driver of the tree net in front of it, so the wire down to the
+  tap hangs on a net of its own with a small load and the macros keep a
+  low clock slew (branch ``rel13-p6``, commit 99c7375). At global routing
+  the lead was 48.9 / 36.0 ps, both in band, and the span 90.0 / 65.9 ps
+  against P3's 100.2 / 62.8 ps on the same estimate. On the
+  extraction the lead is 47.1 / 33.7 ps, 0.9 ps under the SS band, and the
+  span 84.6 / 60.5 ps, 7 ps under P3's at both corners. Hold buffers fell
+  from 3,140 to 1,198, since the macro inputs no longer need them, but at
+  the workload they were worth only 0.03 mW. ``signoff run --only
+  slack,power`` gave setup +7.8 ps, short of the +10 ps goal, hold +11.2 ps
+  at FF and 122.55 mW; the clocks check was stopped unfinished to free the
+  machine, as P6 had missed a goal.
+- **P7** aims the taps 3 ps earlier and moves them within 6 ps, the
+  specification's tap tolerance (commit 7984fd3 on ``rel13-p7``): the lead
+  rose to 52.0 / 36.9 ps, 0.9 ps over the FF band. **P8** aims between the
+  two (55 ps, commit ae7ef24 on ``rel13-p8``) and fell to 43.7 / 31.2 ps,
+  because a tap moves by whole levels and delay cells and stops as soon as
+  it lands within the tolerance. The FF lead is about 0.71 of the SS lead
+  on an isolated tap, against the 0.6 that the band assumes, so the two
+  bands overlap only between about 48 and 50.5 ps at SS, narrower than the
+  tap's steps. The FF band's upper end comes from that ratio and not from
+  a timing need: setup on the macros' paths has more than 500 ps to spare.
+  P7's sign-off (``--only slack,power,clocks,electrical``) gave setup
+  +11.3 ps, hold +10.0 ps at FF and 122.58 mW at the workload, so P7 meets
+  both goals. Its clocks check was stopped unfinished, since the release run
+  below repeats it on the same layout.
 
 Decision
 --------
@@ -216,7 +249,7 @@ What was not done
 - The trials ran once each at 7 threads; trials of one design spread by up
   to about 20 ps of setup from run to run, so P1's and P2's setup losses are
   not attributed to their changes.
-- P5 put P4's taps on nets of their own and lost the FF lead to the wire. A
-  tap path made of cells from the upper net down to the macros (an
-  isolating buffer at the upper net and the tap buffer at the macros) was
-  not tried.
+- P6 to P8 isolated the taps and brought the lead to the edges of both
+  bands. A trim of each pair finer than a delay cell (sizing the tap or its
+  isolating buffer) measured at both corners, which the 2.5 ps window
+  needs, was not tried, and P6 to P8 ran once each.
