@@ -1,8 +1,9 @@
 Release notes
 =============
 
-Release 1.3 is built from commit 8f44ae7 on the branch ``release-1.3``, and
-its sign-off is SIGNOFF PASS with both release goals met (below). Releases 1.1 and
+Release 1.3, in its third build, is built from the main line at commit
+8e3a758, and its sign-off is SIGNOFF PASS with both release goals met
+(below). Releases 1.1 and
 1.2 are built from commit 971f8df, where ``make signoff``
 rebuilds release 1.1 from synthesis and release 1.2 as an ECO on its routed
 database, and signs off both. They were signed off with only the limits file
@@ -27,7 +28,9 @@ Its layout uses release 1.2's clock tree with four changes that bring setup
 and power within the release's goals: clock gates sized by the slew at
 their loads, HB delay cells in the latency balance, the bank channels'
 write registers clocked 21 ps after the others, and a larger ECO margin
-with a Vt recovery stage after it. The clock distribution drawn from the
+with a Vt recovery stage after it. The third build also feeds each macro
+pair's clock buffer from a small buffer at its tree net, which brings the
+macros' clock lead near the specification's bands. The clock distribution drawn from the
 floorplan, which was this release's aim, is on the main line: on its best
 trial it met the macro lead and, on another trial, the insertion budgets,
 but it missed setup margin and cost 3.8 mW more power than the release 1.2
@@ -37,62 +40,61 @@ tree, so the layout with the better sign-off result was released
 Build
 ~~~~~
 
-Release 1.3 was built from commit 8f44ae7 on the branch ``release-1.3``,
-and the main line builds the same layout from commit c5fd919 on, with the
-setting ``clock_distribution`` at its default, ``builder``. ``make signoff
-THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of either, with an empty build
-folder and the lock beside it, rebuilds it from synthesis, signs it off
-with ``--record`` and runs the own checks. The thread count must stay at 7
-for the views to repeat their checksums. A first build of
-release 1.3 from commit 3fc17e9 signed off OPEN on both goals (setup +5.241
-ps, power 125.02 mW); it is superseded, and its view checksums are kept in
-``runs/views_1_3_first.sha256``.
+The third build of release 1.3 is built from commit 8e3a758 on the main
+line, with the setting ``clock_distribution`` at its default, ``builder``.
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone, with an empty
+build folder and the lock beside it, rebuilds it from synthesis, signs it
+off with ``--record`` and runs the own checks. The thread count must stay
+at 7 for the views to repeat their checksums. Two builds are superseded:
+the first from commit 3fc17e9, which signed off OPEN on both goals (setup
++5.241 ps, power 125.02 mW), and the second from commit 8f44ae7 on the
+branch ``release-1.3``, which signed off PASS (setup +11.17 ps, 122.54 mW)
+with a macro clock lead of 34.2 / 22.3 ps at SS / FF and which the main
+line repeated from commit c5fd919. Their view checksums are kept in
+``runs/views_1_3_first.sha256`` and ``runs/views_1_3_second.sha256``.
 
 Sign-off
 ~~~~~~~~
 
 ``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
-8f44ae7 (build/ an empty link under ``/var/cache``, the lock beside it,
-82 min) gave **SIGNOFF PASS**: 28 checks passed, and the goals check
-passed on both release goals, setup +11.17 ps against +10 ps and power
-122.54 mW against 123.5 mW. Frozen, antenna, rebuilt, levels, faults and record were not applicable; record wrote
-15 figures to ``runs/signoff.csv``. Hold is +10.1 ps at FF, shift
-setup +7.77 ns, clock-pin slew 41.7 ps at TT, port register skew
-18.0 ps at SS in ``func``, IR drop 1.11% on VDD (7.8 mV) and 1.04% on VSS, clock power 8.7 mW and
-leakage 2.86 mW. The own checks then passed but for the clock tree check,
-so make exited non-zero for that reason alone. The layout is the one of
-trial P3 in ``runs/release_1_3_power.rst``, which the clean run repeated
-stage for stage.
-
-The main line repeated this run. ``make signoff THREADS=7 SIGNOFF_JOBS=8``
-on a clean clone of c5fd919 (1 h 44 min) rebuilt the netlist and every
-layout database up to the routed ECO with the checksums of P3's build,
-repeated every view checksum, and gave the same verdict and figures:
+0b18edd, whose flow is that of 8e3a758 (build/ an empty link under
+``/var/cache``, the lock beside it, 1 h 47 min), gave **SIGNOFF PASS**: 28
+checks passed, and the goals check passed on both release goals, setup
++11.27 ps against +10 ps and power 122.58 mW against 123.5 mW. Frozen,
+antenna, rebuilt, levels, faults and record were not applicable; record
+wrote 15 figures to ``runs/signoff.csv``. Hold is +10.0 ps at FF, shift
+setup +7.73 ns, clock-pin slew 39.6 ps at TT, port register skew 15.1 ps at
+SS in ``func``, IR drop 0.91% on VSS (6.4 mV) and 0.87% on VDD, clock power
+8.77 mW and leakage 2.84 mW. The layout is the one of trial P7 in
+``runs/release_1_3_power.rst``, which the clean run repeated stage for
+stage.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 1159 s
-   PASS  clocks       10 of 10 items passed, 3035 s
+   PASS  slack        36 of 36 items passed, 1031 s
+   PASS  clocks       10 of 10 items passed, 3148 s
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its own checks gave the results below and ``make trunk-rule`` failed on
-the builder's 250 rule nets, all TAPER (known weaknesses).
+The own checks then passed but for the clock tree check and ``make
+trunk-rule``, so make exited non-zero for those two reasons alone.
 
 Own checks
 ~~~~~~~~~~
 
 ============== ===============================================================================================================
-Check          Result on release 1.3
+Check          Result on release 1.3, third build
 ============== ===============================================================================================================
-SLVT share     PASS, 11.2%
+SLVT share     PASS, 10.5%
 Outline        PASS, 309.420 x 207.120 um, 1.49:1
-Clock tree     FAIL, span 91.9 ps at SS and 67.0 ps at FF, insertion max 493.8 and 319.2 ps, macro lead 34.2 and 22.3 ps; open
+Clock tree     FAIL, span 84.7 ps at SS and 60.7 ps at FF, insertion max 496.2 and 318.3 ps, macro lead 52.0 and 36.9 ps; open
+Trunk rule     FAIL, 268 of 268 rule nets TAPER (known weaknesses); the bad case fails and the good one passes as they must
 Floorplan      PASS on the final DEF, eight chains of 1,833 flops
 Scan shift     PASS, eight chains
 Four-state     PASS on the RTL and the routed netlist
 Walk gap       PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``; fails on ``hot_bank`` as it must
 Hand-off views PASS against ``runs/views_1_3.sha256``
+Mutant proofs  PASS for both survivors; the bad mutant and the step without lemmas fail as they must
 ============== ===============================================================================================================
 
 Changes since 1.2
@@ -106,78 +108,84 @@ Changes since 1.2
   smallest size whose loads see at most 45 ps of slew at SS on the router's
   estimate. DC gates fell from about 630 to 234.
 - The latency balance uses the one delay cell closest to each branch's room
-  (BUFx2, HB1xp67, HB2xp67 or HB3xp67), 931 cells against 1,219 BUFx2.
+  (BUFx2, HB1xp67, HB2xp67 or HB3xp67), 943 cells against 1,219 BUFx2.
 - The clock gates of the bank channels' write registers aim 21 ps past the
   balance target. Those registers end the longest paths and feed only the
   macros.
+- Each macro pair's BUFx12 stays at its macros and is fed by a BUFx4 at the
+  driver of the tree net it hangs on, aimed at the mean of all registers
+  less 57 ps at SS within 6 ps. The registers on that net see only the
+  small buffer's input, and the macro inputs need far fewer hold buffers.
 - The routed ECO keeps 12 ps of setup margin over three rounds, and a Vt
-  recovery stage then swaps SLVT cells with slack to spare for LVT (16,161
+  recovery stage then swaps SLVT cells with slack to spare for LVT (15,342
   swaps) by master alone.
 
-======================= ==================== ====================
-Figure                  Release 1.2          Release 1.3
-======================= ==================== ====================
-Setup at SS, ``func``   +1.8 ps              +11.2 ps
-Hold at FF              +11.4 ps             +10.1 ps
-Power at the workload   125.0 mW             122.5 mW
-Clock power             10.8 mW              8.7 mW
-Leakage                 3.05 mW              2.86 mW
-Register span SS / FF   83.3 / 48.1 ps       91.9 / 67.0 ps
-Latest register SS / FF 458.9 / 287.8 ps     493.8 / 319.2 ps
-Macro lead SS / FF      34.9 / 20.7 ps       34.2 / 22.3 ps
-Hold buffers            3,367                3,140
-SLVT share              26.5%                11.2%
-Placed cells            77,757               76,124
-Cell area               12,493 um2           12,212 um2
-Die                     309.312 x 207.120 um 309.420 x 207.120 um
-Global-route overflow   36 edges             44 edges
-======================= ==================== ====================
+======================= ==================== ==================== ====================
+Figure                  Release 1.2          Release 1.3, second  Release 1.3, third
+======================= ==================== ==================== ====================
+Setup at SS, ``func``   +1.8 ps              +11.2 ps             +11.3 ps
+Hold at FF              +11.4 ps             +10.1 ps             +10.0 ps
+Power at the workload   125.0 mW             122.5 mW             122.6 mW
+Clock power             10.8 mW              8.7 mW               8.8 mW
+Leakage                 3.05 mW              2.86 mW              2.84 mW
+Register span SS / FF   83.3 / 48.1 ps       91.9 / 67.0 ps       84.7 / 60.7 ps
+Latest register SS / FF 458.9 / 287.8 ps     493.8 / 319.2 ps     496.2 / 318.3 ps
+Macro lead SS / FF      34.9 / 20.7 ps       34.2 / 22.3 ps       52.0 / 36.9 ps
+Hold buffers            3,367                3,140                1,156
+SLVT share              26.5%                11.2%                10.5%
+Placed cells            77,757               76,124               75,033
+Cell area               12,493 um2           12,212 um2           12,088 um2
+Die                     309.312 x 207.120 um 309.420 x 207.120 um 309.420 x 207.120 um
+Global-route overflow   36 edges             44 edges             41 edges
+======================= ==================== ==================== ====================
 
 The power split by group and the trials behind each change are in
 ``runs/release_1_3_power.rst``. The write registers' skew is what the setup
-goal costs in the clock budgets: without it the span is 70.0 / 46.5 ps.
+goal costs in the clock budgets: without it the second build's span was
+70.0 / 46.5 ps.
 
 Views
 ~~~~~
 
 The views are in ``build/mesolite_spr/handoff/`` of the release build. None
-of them is committed. Checksums of the release run, also in
+of them is committed. Checksums of the third build's release run, also in
 ``runs/views_1_3.sha256``:
 
 ================================ ============ ================================================================
 File                             Size (bytes) sha256
 ================================ ============ ================================================================
-``mesolite_spr.gds``             204,870,646  8e18b95effd795e9db359e4268c1529c5f200a0f4bb82c9a35093184e90283e0
-``mesolite_spr.lef``             3,934,311    15ba34328055376f3b14a1c801e5bd8e9ce53760f26d19cb2b33a9bcbfb706f8
-``mesolite_spr.v``               10,135,314   1df9ec65468d4fbcd8abab9ea817be9c340801c79da83c49ab59add62d0a5be9
-``mesolite_spr_slow.lib``        627,778      6e4b638bb9926f69be188560f36e5831f542d6895f95da25bf75a1e407b65a9a
-``mesolite_spr_typical.lib``     635,835      997f5289af498a7c1b4a1444ade0ab2857077447a87e028e704946e9437c84f2
-``mesolite_spr_fast.lib``        624,579      0bd86a6e6133b748e4863c050eeebfe2062019837180bf0fabdc55a9e97bcf4a
-``mesolite_spr_slow.spef``       222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
-``mesolite_spr_typical.spef``    222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
-``mesolite_spr_fast.spef``       222,620,751  50e641115f6635ef643b4d9210cc54eb4d6b5e12cf4d85f043de860784b845a6
+``mesolite_spr.gds``             203,807,454  16bf09dd6129b76eaba8d261fa65210503fbbfda5b7a3fbfea70248f0f021f12
+``mesolite_spr.lef``             3,892,713    909530a7c28d3b688f120fe916889a31639132e59848edfc60e0aabfad0652fe
+``mesolite_spr.v``               10,058,651   a08c38e92911656ec2e65be04a9b93900deb1330750ab167b46b307f8b830ebd
+``mesolite_spr_slow.lib``        626,253      e3f32a7aa89bc4098f68e468b6d28494f627774396d211fe87aac27003ebd8c4
+``mesolite_spr_typical.lib``     628,513      8f9946fa7e639ea92617ba932176e58d65257afe2247ebc4ea511348e32cc6a5
+``mesolite_spr_fast.lib``        623,993      0ef38c14a162c694a39d04cfce46808df8945077b7b09ad51d53654d5ab65871
+``mesolite_spr_slow.spef``       221,100,918  ccb55ca4cd82b60095a84e0d7c08d9c03c60bcc29a3922c1c21837e3290d8334
+``mesolite_spr_typical.spef``    221,100,918  ccb55ca4cd82b60095a84e0d7c08d9c03c60bcc29a3922c1c21837e3290d8334
+``mesolite_spr_fast.spef``       221,100,918  ccb55ca4cd82b60095a84e0d7c08d9c03c60bcc29a3922c1c21837e3290d8334
 ``mesolite_spr_func.sdc``        58,895       8ab9cd8cee2f794ed5af9a9feda1a4c13ec5beaf07575208aaab8a09bf920744
 ``mesolite_spr_shift.sdc``       58,855       30a5d94e216ed0eb549ff7b3b1c8b47232e4e6308a4a53056337622e6bcdd6ec
-``mesolite_spr_scan_chains.txt`` 732,769      fef3cc3a92d1e391f3f99eca68e49f71bbe6502a2eda1fc1677e1252e8f52fbf
+``mesolite_spr_scan_chains.txt`` 732,769      ee91aff75fae25b7dea48246776fa3a37098e1a1396f80cf619b0486b29fd728
 ================================ ============ ================================================================
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - Those of release 1.2, except that the layout is no longer an ECO.
-- The clock budgets of the specification are missed further than in the
-  first build: the register span, the latest register and the macro lead
+- The clock budgets of the specification are missed: the register span
+  (84.7 / 60.7 ps) and the latest register (496.2 / 318.3 ps) at both
+  corners, and the macro lead at FF by 0.9 ps (36.9 ps against at most 36),
+  although it is above the 28 ps that the macros' hold needs
   (``signoff/pending``).
 - The tree's upper nets carry a rule of twice each layer's width and
-  spacing, which is not in the layers' width tables, so all 9,301 routed
-  entries of the 250 rule nets are TAPER and the tree is routed at default
+  spacing, which is not in the layers' width tables, so all 9,541 routed
+  entries of the 268 rule nets are TAPER and the tree is routed at default
   width and spacing, as in releases 1.1 and 1.2 (``make trunk-rule``
   fails).
 - The two mutant survivors of release 1.2 are unchanged: both change
   ``rsp_data`` only while ``rsp_valid`` is low. The port digests show no
-  other difference. On the main line, after this release, the port proofs
-  of both mutants were completed (``runs/mutant_proofs.rst``). They depend
-  on the RTL only, which this release shares.
+  other difference, and the port proofs of both mutants pass on this RTL
+  (``runs/mutant_proofs.rst``).
 
 Release 1.2
 -----------

@@ -610,8 +610,9 @@ layout and the drawn trunk stays buildable for its record.
   1.2 mW from the gate sizing, 1.0 mW from the delay cells, 0.15 mW from
   the Vt recovery and a cost of 0.1 to 0.3 mW for the margin. Measured at
   the workload, clock power fell by 2.2 mW with the first two together and
-  the Vt recovery with the margin took 0.42 mW, so release 1.3 signs off at
-  122.54 mW (the run record of release 1.3's power). A later run with the
+  the Vt recovery with the margin took 0.42 mW, so release 1.3's second
+  build signed off at 122.54 mW and its third at 122.58 mW (the run record
+  of release 1.3's power). A later run with the
   gate sizing alone measured the two apart: the gate sizing took 1.75 mW,
   1.19 mW of it through a shorter balance, and the delay cells 0.19 mW more
   in all (0.47 mW of clock power).

@@ -72,6 +72,7 @@ power P7 (taps at 57)    2b5fda0  routed      +11.4    0          +10.0 FF   41 
 power P8 (taps at 55)    2b5fda0  routed      +2.8     0          +10.2 FF   36       0     12,135 um2
 release_signoff (1.3)    2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
 release 1.3, main line   2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
+release_signoff (1.3c)   2b5fda0  sign-off    +11.3    0          +10.0      41       0     12,088 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -104,8 +105,10 @@ clone of the branch commit 3fc17e9, the first build of release 1.3).
 from that build's detailed placement with the branch's scripts up to commit
 8f44ae7 (P5 with those of commit 42829ce on the branch ``rel13-p5``, which
 builds the same tree from the main line's scripts), and its ``make signoff`` on a clean clone of 8f44ae7, whose layout
-is P3's, and the last row is ``make signoff`` on a clean clone of the main
-line's commit c5fd919, which builds the same layout; sign-off ran ``--only
+is P3's, the row after it ``make signoff`` on a clean clone of the main
+line's commit c5fd919, which builds the same layout, and the last row the
+third build's ``make signoff`` on a clean clone of commit 0b18edd, whose
+layout is P7's; sign-off ran ``--only
 slack,power,clocks,electrical`` on P1 to P3 and P7, on P6 until its clocks
 check was stopped, and on the split run S (branch ``rel13-split``, commit 2d3938a). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route

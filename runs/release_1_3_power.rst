@@ -179,14 +179,22 @@ Decision
 --------
 
 P3 meets both goals of release 1.3 and passes every check that it ran, so
-the second build of release 1.3 is P3's code (commit ``8f44ae7`` on the
-branch ``release-1.3``, with its view checksums in
-``runs/views_1_3.sha256``). Its clock budgets are further from the
+the second build of release 1.3 was P3's code (commit ``8f44ae7`` on the
+branch ``release-1.3``, with its view checksums now in
+``runs/views_1_3_second.sha256``). Its clock budgets are further from the
 specification than the first build's, the write registers' skew being the
 price of the setup goal, and stay open in ``signoff/pending``.
 
-Release run
------------
+P7 meets both goals as well, and against P3 it brings the macro lead from
+34.2 / 22.3 ps to 52.0 / 36.9 ps, into the SS band and above the 28 ps at
+FF that the macros' hold needs, takes 7 ps off the span at both corners and
+needs 1,156 hold buffers instead of 3,140, at the same power. So the third
+build of release 1.3 is P7's code, on the main line from commit 8e3a758,
+with its view checksums in ``runs/views_1_3.sha256``. Its FF lead is 0.9
+ps over the band, and the span and the latest register stay open.
+
+Release runs
+------------
 
 ``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
 8f44ae7 (build/ an empty link under ``/var/cache``, the lock beside it, 82
@@ -200,8 +208,27 @@ stage's database had the same checksums as the trials') and gave:
 
 Setup at SS in ``func`` is +11.17 ps, hold at FF +10.06 ps, power 122.54
 mW, IR drop 1.11% on VDD, and the view check repeated every checksum of
-``runs/views_1_3.sha256``. Every own check passed but the clock tree check,
-with P3's figures above.
+``runs/views_1_3_second.sha256``. Every own check passed but the clock tree
+check, with P3's figures above. The main line repeated this build from
+commit c5fd919 with the same checksums.
+
+The third build ran the same way on a clean clone of 0b18edd, whose flow
+is that of 8e3a758 (1 h 47 min). Its netlist and every layout database up
+to the routed ECO had the checksums of P7's build, and its final DEF is
+the same file. The first attempt ran out of disk space in the sign-off
+command's simulation and was run again from an empty build folder.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1031 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS in ``func`` is +11.27 ps, hold at FF +10.0 ps, power 122.58 mW,
+clock-pin slew 39.6 ps at TT and IR drop 0.91% on VSS, and the view check
+repeated every checksum of ``runs/views_1_3.sha256``. Every own check
+passed but the clock tree check, with P7's figures above, and ``make
+trunk-rule`` (268 rule nets, all TAPER).
 
 The two savings of P2, apart
 ----------------------------

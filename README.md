@@ -9,52 +9,52 @@ cursor pins the open flows of a rebalanced path in bank slots that lookups
 leave free. It is one flat block on ASAP7 at 1.125 GHz (889 ps), with about
 47,000 synthesized cells and 20 SRAM macros.
 
-![Placement of the release 1.3 layout, cells coloured by group](doc/images/layout_1_3.png)
+![Placement of release 1.3, cells coloured by group](doc/images/layout_1_3.png)
 ![Release 1.3's clock tree over the floorplan, nets by level from the clk pin](doc/images/clock_1_3.png)
 
-The first picture is the placement of the release 1.3 layout (commit
-8f44ae7 on the branch `release-1.3`, drawn by `make readme-picture` on the
-clean clone of the release run): the front-end strip, the spine and the
-eight bank and two member-table channels between the 20 macros. The second
-is release 1.3's clock tree over the floorplan: the 250 upper tree nets by
-their level from the `clk` pin at the bottom left, and the ten macro clock
-buffers with their nets (`make readme-picture` draws it; the committed
-picture was drawn by `scripts/clock_picture.py` from the final DEF of the
-build of trial P3, whose views repeat release 1.3's). The drawn trunk's
-picture (trial 12) is `doc/images/clock.png`, and release 1.2's placement
-with the ECO's cells in red is `doc/images/layout_1_2.png`.
+The first picture is the placement of release 1.3's third build: the
+front-end strip, the spine and the eight bank and two member-table channels
+between the 20 macros. The second is its clock tree over the floorplan: the
+upper tree nets by their level from the `clk` pin at the bottom left, and
+the macro clock buffers with their nets. Both were drawn by `make
+readme-picture` on the build of trial P7 (`runs/release_1_3_power.rst`),
+whose view checksums are the third build's. The drawn trunk's picture
+(trial 12) is `doc/images/clock.png`, and release 1.2's placement with the
+ECO's cells in red is `doc/images/layout_1_2.png`.
 
 ## Status
 
 **Release 1.3** (`doc/release.rst`) is release 1.2's function with the
 walk-stall change folded into the RTL, built from synthesis on release 1.2's
 clock tree with the clock gates sized by slew, HB delay cells in the
-balance, the bank channels' write registers clocked 21 ps late, a 12 ps ECO
-margin and a Vt recovery stage (`runs/release_1_3_power.rst`). It was
-released from commit 8f44ae7 on the branch `release-1.3`, where `make
-signoff THREADS=7 SIGNOFF_JOBS=8` as one command on a clean clone (82 min)
-gave **SIGNOFF PASS** with `--record`: 28 checks passed, both release goals
-among them (setup +11.17 ps, power 122.54 mW), and the view check repeated
-every published checksum. The own checks passed but for the clock tree
-check (span, latest register and macro lead, below), so make exited
-non-zero for that reason alone and the release is not signed off in full.
+balance, the bank channels' write registers clocked 21 ps late, macro taps
+behind a small buffer at their tree nets, a 12 ps ECO margin and a Vt
+recovery stage (`runs/release_1_3_power.rst`). Its third build comes from
+the main line at commit 8e3a758. `make signoff THREADS=7 SIGNOFF_JOBS=8` as
+one command on a clean clone of commit 0b18edd (build/ an empty link under
+`/var/cache`, the lock beside it, 1 h 47 min) gave **SIGNOFF PASS** with
+`--record`: 28 checks passed, both release goals among them (setup +11.27
+ps, power 122.58 mW), and the view check repeated every published checksum.
+The own checks passed but for the clock tree check (span, latest register
+and the FF macro lead, below) and `make trunk-rule` (the builder's 268 rule
+nets, all TAPER), both mutant proofs passing and every bad case failing as
+it must, so make exited non-zero for those two reasons alone and the release
+is not signed off in full. `runs/signoff.csv` holds that run's recorded
+figures for `mesolite_spr`; its `mesolite_spr_walk_stall` rows are release
+1.2's. CI passed on a clean clone of commit 8e3a758 (9 min 59 s at 4
+threads, empty HOME); the commits after it change only documents, the
+pictures, the open items and the recorded figures.
 
-**The main line builds release 1.3** since commit c5fd919. One setting,
-`clock_distribution` in `flow/settings.tcl`, chooses the clock distribution:
-`builder`, the default, is release 1.3's tree, and `trunk` the drawn trunk.
-`make signoff THREADS=7 SIGNOFF_JOBS=8` as one command on a clean clone of
-commit c5fd919 (build/ an empty link under `/var/cache`, the lock beside
-it, 1 h 44 min) rebuilt release 1.3 stage for stage: the synthesized
-netlist and the layout databases up to the routed ECO had the checksums of
-the build of trial P3, whose views are release 1.3's, and the view check
-repeated every published checksum. The sign-off command
-gave **SIGNOFF PASS** with `--record`: 28 checks passed, the goals among
-them (setup +11.17 ps, power 122.54 mW). The own checks passed but for the
-clock tree check (release 1.3's figures below) and `make trunk-rule` (the
-builder's 250 rule nets, all TAPER), both mutant proofs passing and every
-bad case failing as it must, so make exited non-zero for those two reasons
-alone. `runs/signoff.csv` holds that run's recorded figures for
-`mesolite_spr`; its `mesolite_spr_walk_stall` rows are release 1.2's.
+The second build (commit 8f44ae7 on the branch `release-1.3`, which the main
+line repeated from commit c5fd919 with every view checksum) signed off PASS
+with setup +11.17 ps and 122.54 mW, a macro lead of 34.2 / 22.3 ps and
+3,140 hold buffers; it and the first build (commit 3fc17e9) are superseded,
+and their checksums are kept in `runs/views_1_3_second.sha256` and
+`runs/views_1_3_first.sha256`.
+
+**The main line** chooses its clock distribution by one setting,
+`clock_distribution` in `flow/settings.tcl`: `builder`, the default, is
+release 1.3's tree, and `trunk` the drawn trunk.
 
 **The drawn trunk** (`clock_distribution trunk`) is the clock distribution
 of the specification's "Clock tree" section: `clk` on the south edge below
@@ -74,10 +74,6 @@ clock tree check and `make trunk-rule`. It is not released
 check-views THREADS=8` on a clone of commit 0aa32fd rebuilt it with every
 view checksum of trial 12 (`runs/views_trunk.sha256`).
 
-CI passed on a clean clone of commit 6ba9f36 (10 min 0 s at 4 threads,
-empty HOME); the commits after it change only documents, tool notes, the
-open items and the recorded figures.
-
 The two mutant survivors of release 1.2 (`core.sram_op` valid stuck at 1 in
 the newest-copy select, member-table 0's chip enable stuck at 1) change
 `rsp_data` only while `rsp_valid` is low, which the interface leaves free,
@@ -96,23 +92,23 @@ re-running their sign-off needs the lock of that day. `make signoff
 THREADS=8 SIGNOFF_JOBS=8` on a clean clone of 971f8df (2 h 17 min) gave
 SIGNOFF PASS for both, and the own clock tree check failed on both.
 
-| Target | Specification | Release 1.2 (f550101) | Release 1.3 (8f44ae7, main line c5fd919) | Drawn trunk, trial 12 (3cdd526) | Run |
-|---|---|---|---|---|---|
-| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +2.6 ps | sign-off |
-| Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.8 ps at FF | sign-off |
-| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 126.0 mW | sign-off |
-| Clock power | reported | 10.8 mW | 8.7 mW | 12.0 mW | sign-off |
-| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 44.9 ps | sign-off clocks |
-| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 65.7 / 41.7 ps | own check |
-| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 438.9 / 282.2 ps | own check |
-| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 52.4 / 36.1 ps | own check |
-| Hold buffers | reported | 3,367 | 3,140 | 1,486 | flow report |
-| SLVT | at most 35% of cells | 26.5% | 11.2% | 11.9% | own check |
-| Global-route overflow | pending item | 36 edges | 44 edges | 30 edges | flow report |
-| IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | 1.29% VSS | sign-off |
-| Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | sign-off goals, own check |
-| Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
-| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 76,084 placed (flow) | sign-off size, flow report |
+| Target | Specification | Release 1.2 (f550101) | Release 1.3, second (8f44ae7) | Release 1.3, third (8e3a758) | Drawn trunk, trial 12 (3cdd526) | Run |
+|---|---|---|---|---|---|---|
+| Setup, `func` at SS | 889 ps, OCV 5%; goal of release 1.3 +10 ps | +1.8 ps | +11.2 ps, shift +7.77 ns | +11.3 ps, shift +7.73 ns | +2.6 ps | sign-off |
+| Hold | SS, TT and FF, both modes | +11.4 ps at FF | +10.1 ps at FF | +10.0 ps at FF | +10.8 ps at FF | sign-off |
+| Power at the workload | goal of release 1.3 123.5 mW | 125.0 mW | 122.5 mW | 122.6 mW | 126.0 mW | sign-off |
+| Clock power | reported | 10.8 mW | 8.7 mW | 8.8 mW | 12.0 mW | sign-off |
+| Clock-pin slew | 60 ps at TT | 47.1 ps | 41.7 ps | 39.6 ps | 44.9 ps | sign-off clocks |
+| Register span SS / FF | 50 / 30 ps | 83.3 / 48.1 ps | 91.9 / 67.0 ps | 84.7 / 60.7 ps | 65.7 / 41.7 ps | own check |
+| Latest register SS / FF | 450 / 270 ps | 458.9 / 287.8 ps | 493.8 / 319.2 ps | 496.2 / 318.3 ps | 438.9 / 282.2 ps | own check |
+| Macro lead SS / FF | 48-60 / 28-36 ps | 34.9 / 20.7 ps | 34.2 / 22.3 ps | 52.0 / 36.9 ps | 52.4 / 36.1 ps | own check |
+| Hold buffers | reported | 3,367 | 3,140 | 1,156 | 1,486 | flow report |
+| SLVT | at most 35% of cells | 26.5% | 11.2% | 10.5% | 11.9% | own check |
+| Global-route overflow | pending item | 36 edges | 44 edges | 41 edges | 30 edges | flow report |
+| IR drop | 3% per rail | 0.90% VSS | 1.11% VDD | 0.91% VSS | 1.29% VSS | sign-off |
+| Outline | at most 1.5:1, die at most 64,100 um2 | 64,064.7 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | 64,087.1 um2, 1.49:1 | sign-off goals, own check |
+| Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
+| Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 75,033 placed | 47,345 synthesized, 76,084 placed (flow) | sign-off size, flow report |
 
 The power and IR figures rest on the macros' typical-only Liberty and the
 specification's macro powers, so they are estimates.
@@ -122,13 +118,13 @@ Open, each with its record:
 - The clock budgets of the specification: no layout meets all of them.
   Release 1.3's write-register skew, which brought setup over its goal,
   costs 21 ps of span. The drawn trunk met the insertion budgets on trial 6
-  and the FF span on trial 8, but those trials missed setup. On release
-  1.3's tree, macro taps isolated from the tree nets by a small buffer
-  (trials P6 to P8) brought the macro lead to 47.1 / 33.7 ps and 52.0 /
-  36.9 ps, each 0.9 ps outside one band, and cut the span by 7 ps and the
-  hold buffers from 3,140 to about 1,200; the FF lead follows the SS lead at
-  about 0.71 there, so the bands overlap only between about 48 and 50.5 ps
-  at SS. P6 signed off at +7.8 ps, short of the setup goal. None was kept.
+  and the FF span on trial 8, but those trials missed setup. Release 1.3's
+  third build isolates its macro taps from the tree nets by a small buffer
+  (trial P7): the macro lead is 52.0 / 36.9 ps, 0.9 ps over the FF band,
+  the span fell by 7 ps and the hold buffers from 3,140 to 1,156. On such
+  a tap the FF lead follows the SS lead at about 0.71, so the bands overlap
+  only between about 48 and 50.5 ps at SS; trials P6 and P8 landed at 47.1
+  / 33.7 and 43.7 / 31.2 ps.
 - The drawn trunk's goals: trial 12 has +2.6 ps and 126.04 mW at sign-off.
   Trials 13 to 20 added HB delay cells to its balance, fitted each delay
   cell to its branch by measuring again, and left the short trunk lines at
@@ -139,9 +135,9 @@ Open, each with its record:
   1.3 mW at SS (default activity) but ended at -39.8 and -16.8 ps in the
   flow, and even with that cut the trunk would end near 124.3 mW; trial
   22's wider spacing for long late nets changed no net. None was kept.
-- `make trunk-rule` fails on release 1.3: the builder's 250 upper tree nets
+- `make trunk-rule` fails on release 1.3: the builder's 268 upper tree nets
   carry a rule of twice each layer's width and spacing, which is not in the
-  layers' width tables, so all 9,301 of their routed entries are TAPER and
+  layers' width tables, so all 9,541 of their routed entries are TAPER and
   the tree is routed at default width (finding C1). It fails on the drawn
   trunk too: on trial 12, TAPER pieces of up to 3.3 um on 4 of 27 nets, and
   on trial 20, which left the short lines at default width, pieces of up to
