@@ -423,8 +423,9 @@ Decision
 No trial of the drawn trunk met setup with margin, and its power is 3.8 mW
 above the release 1.2 tree's. The release 1.2 tree on the folded RTL gave
 SIGNOFF PASS in its own build (+5.2 ps, 125.0 mW), so release 1.3 is that
-layout, built on the branch ``release-1.3`` (``doc/release.rst``). The drawn
-trunk stays on the main line with its open items in ``signoff/pending``.
+layout, first built on the branch ``release-1.3`` and, in its third build,
+on the main line (``doc/release.rst``). The drawn trunk stays buildable on
+the main line with the setting ``clock_distribution`` at ``trunk``.
 
 Open
 ----
