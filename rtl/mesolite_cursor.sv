@@ -5,6 +5,7 @@ module mesolite_cursor
   input  logic                  clk,
   input  logic                  rst_i,
   input  logic                  scan_en,
+  input  logic                  walk_accept,    // MIGRATE accepted at HASH
   input  logic                  start,
   input  logic [10:0]           start_base,
   input  logic [3:0]            start_size,
@@ -239,7 +240,9 @@ module mesolite_cursor
 
   // WALK END
   // Progress counts a bucket one cycle after its issue or takeover, to keep
-  // the adder off the arbitration path.
+  // the adder off the arbitration path. It clears when HASH accepts the
+  // MIGRATE, about six cycles before the start reaches the cursor, because
+  // STATE shows the new walk from that cycle on.
   logic all_issued;
   logic issued;
   logic taken_over;
@@ -259,11 +262,12 @@ module mesolite_cursor
       taken_over <= takeover;
       if (start) begin
         walk_active <= 1'b1;
+      end else if (walk_active && all_issued && !(|lane_ops) && !lookup_stamps) begin
+        walk_active <= 1'b0;
+      end
+      if (walk_accept) begin
         walk_progress <= '0;
       end else begin
-        if (walk_active && all_issued && !(|lane_ops) && !lookup_stamps) begin
-          walk_active <= 1'b0;
-        end
         walk_progress <= walk_progress + 12'(issued) + 12'(taken_over);
       end
     end

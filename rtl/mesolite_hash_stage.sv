@@ -95,6 +95,7 @@ module mesolite_hash_stage
   logic [31:0] data;
   logic        write_decided;
   logic        migrate_decided;
+  logic        walk_refused;
 
   always_comb begin
     kind = KIND_ANSWER;
@@ -102,6 +103,7 @@ module mesolite_hash_stage
     data = '0;
     write_decided = 1'b0;
     migrate_decided = 1'b0;
+    walk_refused = 1'b0;
     case (request.opcode)
       OP_LOOKUP: begin
         if (path_ok) begin
@@ -130,6 +132,7 @@ module mesolite_hash_stage
           CMD_MEMBER_WRITE: begin
             if (member_write_busy) begin
               status = ST_BUSY;
+              walk_refused = 1'b1;
             end else begin
               kind = KIND_MEMBER_WRITE;
               status = ST_DONE;
@@ -144,6 +147,7 @@ module mesolite_hash_stage
               status = ST_ERROR;
             end else if (migrate_busy) begin
               status = ST_BUSY;
+              walk_refused = walk_active;
             end else begin
               kind = KIND_MIGRATE;
               status = ST_DONE;
@@ -194,6 +198,8 @@ module mesolite_hash_stage
   assign migrate_accept = taken & migrate_decided;
 
   // HASH REGISTER
+  // An answer refused because a walk runs carries the migrating bit, so
+  // that the walk's WALK_DONE waits for it like any result that read the bit.
   hash_op_t next_op;
 
   always_comb begin
@@ -204,6 +210,7 @@ module mesolite_hash_stage
     next_op.hash_offset = crc[10:0];
     next_op.signature = crc[31:16];
     next_op.desc = migrate_decided ? migrate_desc : path_desc;
+    next_op.desc.migrating = next_op.desc.migrating | walk_refused;
     next_op.path_ok = path_ok;
     next_op.table_select = field_table;
     next_op.cfg_bucket = field_bucket;

@@ -184,6 +184,7 @@ module mesolite_spr
     .scan_en        (scan_en),
     .hash_valid     (hash_valid),
     .hash_op        (hash_op),
+    .migrate_accept (migrate_accept),
     .hold           (hold),
     .clear_done     (clear_done),
     .rsp_valid      (rsp_valid),
