@@ -305,6 +305,7 @@ equiv: $(BUILD)/3_4_detail_place.v $(BUILD)/1_synth.v
 SIGNOFF_CI = $(dir $(BUILD))signoff_ci
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)
+	$(MAKE) walk-order walk-order-bad
 	$(MAKE) place report
 	$(MAKE) flow-checks
 	$(MAKE) check-floorplan
@@ -366,12 +367,14 @@ own-checks: $(BUILD)/6_1_finish.odb $(REPORT_DIR)/6_1_finish_func_summary.txt
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/6_final.v >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory walk-gap >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory walk-gap-bad >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory walk-order >> $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory walk-order-bad >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory trunk-rule >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory trunk-rule-bad >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-views >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs >> $(OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs-bad >> $(OWN_LOG) 2>&1 || status=1; \
-	grep -h "^FIGURE\|FAIL\|PASS\|walk-gap-bad\|trunk-rule-bad\|mutant-proofs-bad" $(OWN_LOG); exit $$status
+	grep -h "^FIGURE\|FAIL\|PASS\|walk-gap-bad\|walk-order-bad\|trunk-rule-bad\|mutant-proofs-bad" $(OWN_LOG); exit $$status
 
 # CLOCK LEVELS
 # Insertion of every register and macro clock pin by tree level at SS and FF, on the parasitics of
