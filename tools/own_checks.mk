@@ -31,6 +31,31 @@ walk-gap-bad:
 	  if [ $$status -eq 1 ]; then echo "walk-gap-bad: the check failed on hot_bank, as it must"; \
 	  else echo "walk-gap-bad: FAIL, exit $$status on hot_bank where 1 was expected"; exit 1; fi
 
+# WALK ORDER
+# Port-level cases of the STATE walk count after a MIGRATE and of BUSY answers ahead of WALK_DONE.
+# tests/walk_order/before_mend.patch takes rtl/ back to before the fix of both faults. It is the
+# output of git diff -R ed8384d~1 ed8384d -- rtl/. walk-order-bad applies it to a copy of rtl/, tb/
+# and tests/ and passes only if the bench fails with state_count, write_busy and migrate_busy
+# among the failed cases.
+WALK_ORDER_SOURCE ?= .
+WALK_ORDER_BAD = $(CHECKS_DIR)/walk_order_bad
+
+.PHONY: walk-order walk-order-bad
+walk-order:
+	bash tools/walk_order.sh $(CHECKS_DIR)/walk_order $(WALK_ORDER_SOURCE)
+
+walk-order-bad:
+	rm -rf $(WALK_ORDER_BAD)
+	mkdir -p $(WALK_ORDER_BAD)/source
+	cp -r $(WALK_ORDER_SOURCE)/rtl $(WALK_ORDER_SOURCE)/tb $(WALK_ORDER_SOURCE)/tests $(WALK_ORDER_BAD)/source
+	patch --forward -s -p1 -d $(WALK_ORDER_BAD)/source < $(WALK_ORDER_SOURCE)/tests/walk_order/before_mend.patch
+	@status=0; bash tools/walk_order.sh $(WALK_ORDER_BAD) $(WALK_ORDER_BAD)/source || status=$$?; \
+	  log=$(WALK_ORDER_BAD)/walk_order.log; \
+	  if [ $$status -eq 1 ] && grep -q "^walk_order: state_count FAIL" $$log && grep -q "^walk_order: write_busy FAIL" $$log \
+	    && grep -q "^walk_order: migrate_busy FAIL" $$log; then \
+	    echo "walk-order-bad: state_count, write_busy and migrate_busy fail before the fix, as they must"; \
+	  else echo "walk-order-bad: FAIL, exit $$status before the fix where 1 with state_count, write_busy and migrate_busy failing was expected"; exit 1; fi
+
 # MUTANT SURVIVORS
 # The two control survivors of the sign-off draw change rsp_data only in cycles with rsp_valid
 # low, which the interface leaves free, so no bench can catch them. mutant-digests shows that
