@@ -161,9 +161,12 @@ Reset and start-up
 
 ``rst_n`` is synchronous and active low. It must be low for at least 4
 cycles. After it rises the block clears its 20 macros in 256 cycles and then
-returns eight credits in cycles 259 to 266. During reset and clearing,
-``req_credit``, ``rsp_valid`` and ``evt_valid`` are low. The sender must
-reset its credit count to zero together with the block.
+returns eight credits in cycles 259 to 266. In the first two cycles with
+``rst_n`` low the block can still return results, credits and events, and
+takes ``evt_ready``. From the third cycle with ``rst_n`` low until the first
+credit, ``req_credit``, ``rsp_valid`` and ``evt_valid`` are low. While
+``rst_n`` is low the sender must hold its credit count at zero, and the
+result and event consumers must ignore the ports.
 
 Scan
 ----

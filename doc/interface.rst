@@ -170,7 +170,8 @@ Cmd  Name           Fields in ``key``                  Answer
 
 The path ID is taken from the packet header. Fields not listed are ignored.
 A DONE answer carries the data given below and zero otherwise. BUSY and
-ERROR answers carry zero data and change nothing.
+ERROR answers carry zero data and change nothing. Every configuration
+answer has source 0 and pinned 0.
 
 DESC_WRITE sets enable, base, size, sel and epoch of the path and leaves
 ``migrating`` as it is (zero, since a migrating path answers ERROR).
@@ -184,7 +185,9 @@ MEMBER_WRITE writes one member-table word: table ``key[91]``, macro
 
 MIGRATE of path p answers ERROR when p is disabled or of ``PATHS`` or more,
 and BUSY while any path migrates, while a walk-complete event waits to
-enter the event FIFO, or while one is in the FIFO. Otherwise it flips p's
+enter the event FIFO, or while one is in the FIFO. ERROR takes precedence,
+so a MIGRATE of a disabled path, or of an ID of ``PATHS`` or more, answers
+ERROR also while a walk runs or its event waits. Otherwise it flips p's
 ``sel`` and ``epoch`` and sets ``migrating``, all at the hash stage, so the
 next packet already sees the new descriptor and a second MIGRATE answers
 BUSY.
@@ -214,8 +217,16 @@ Reg  Name             Contents
 1    OVERFLOW_DROPS   [15:0] set-overflow events dropped for a full FIFO,
                       saturating at 65,535
 2    BUBBLES          [15:0] cycles in which the address stage held the
-                      front end, saturating at 65,535
+                      front end while a request waited at the hash stage,
+                      saturating at 65,535
 ==== ================ ========================================================
+
+STATE[31] is set from the accepted MIGRATE until the walk ends, and [30]
+from the walk's end until its WALK_DONE enters the event FIFO. Outside a
+walk, [29:23] and [11:0] keep the last walk's path and count. The next
+accepted MIGRATE sets the path and clears the count at the hash stage, so
+every STATUS_READ sent after it reads a count of 0 until the walk's first
+advance. After reset all of STATE is zero.
 
 Events
 ------
@@ -233,8 +244,10 @@ Type      Name          Payload ``evt_data[11:0]``
 
 ``evt_data[15:12]`` holds the type. The event FIFO holds four events in
 order of their cause. A set-overflow event that finds the FIFO full is
-dropped and counted in OVERFLOW_DROPS. A walk-complete event waits for space
-and is never lost, and no migration is accepted while it waits.
+dropped and counted in OVERFLOW_DROPS, unless the head is taken in the same
+cycle, in which case it enters the place that the pop frees. A walk-complete
+event waits for space and is never lost, and no migration is accepted
+while it waits.
 WALK_STALLED events follow the same rules as walk-complete events, and are
 described under "Walk stall" below.
 
@@ -251,9 +264,17 @@ walk is free; the member is the same either way.
 
 When every bucket of p is stamped, ``migrating`` clears. The WALK_DONE event
 of p then follows the result of every request that read ``migrating`` as
-1, so no result with source "old table" for p arrives after p's WALK_DONE
-event, and every such result for a lookup issued after the event has been
-taken is an error.
+1, and every BUSY answer given because the walk was active: a MEMBER_WRITE
+into p's old table within p's range, and a MIGRATE that passed the hash
+stage while STATE[31] was set. So no result with source "old table" for p
+arrives after p's WALK_DONE event, and every such result for a lookup
+issued after the event has been taken is an error. A MIGRATE refused only
+because the WALK_DONE waits can be answered after the event.
+
+Overlapping ranges are excluded from this promise. An entry that a path
+overlapping p's range inserts with p's old epoch after the cursor has
+passed its set is never stamped, and a later lookup of it through p
+answers from the old table after the event.
 
 With random flow keys at one lookup a cycle, a walk of a path that owns all
 2,048 buckets completes within 8,000 cycles of the MIGRATE answer, for any
@@ -264,14 +285,16 @@ Walk stall
 ~~~~~~~~~~
 
 Added in release 1.2. The cursor never delays a lookup, so traffic that
-reads one bank, or one member-table macro, in every cycle can keep the
-cursor from moving (for example lookups whose buckets are all even). The
+reads one bank, or one member-table macro, in every cycle with changing
+rows can keep the cursor from moving (for example lookups whose buckets are
+all even). The
 block then reports the stall, and the control plane can throttle the hot
 flows upstream.
 
 - The walk advances in a cycle in which a bucket of the walk is issued by
   the cursor or stamped by a lookup. STATE[11:0] then rises by one or two
-  one cycle later, and at no other time.
+  one cycle later, and at no other time, apart from its clearing at an
+  accepted MIGRATE.
 - The walk is stalled in the 4,096th consecutive cycle with the walk active
   (STATE[31]) and no advance. The count restarts at zero with every
   advance and with every accepted MIGRATE.
@@ -285,7 +308,11 @@ flows upstream.
 - STATE[12] is cleared only by the next accepted MIGRATE and by reset,
   never by progress. A request that reads no table (STATUS_READ,
   DESC_READ, an ERROR answer) leaves its bank and member-table macro to the
-  cursor, which may then move a stalled walk by a few buckets. Progress
+  cursor, which may then move a stalled walk by a few buckets. So does a
+  lookup or close sent in the cycle after a lookup or close of the same
+  bucket, with no held cycle between them, since it reads neither its bank
+  nor the member tables. Hot traffic to one bank at random rows repeats
+  buckets now and then, and the cursor moves in those cycles. Progress
   during a stall is read from STATE[11:0].
 - A WALK_STALLED event waits for space and is never lost. The same walk's
   WALK_DONE enters the FIFO after it, and waits for it when the walk ends
@@ -319,9 +346,13 @@ result order.
 With no held cycles, the result of a request sent in cycle n is on
 ``rsp_*`` in cycle n+9, for every bank. The address stage holds the front
 end for a cycle only when the write-back queue could overflow. A held cycle
-delays later results and withholds their credits but never reorders or
-drops them, and is counted in BUBBLES. With random keys at full rate this
-does not happen.
+delays the operation at the address stage and every request already behind
+it by one cycle, and withholds their credits, but never reorders or drops
+them. BUBBLES counts a held cycle only when a request waits at the hash
+stage. At the end of a stream of one-bank writes the address stage can hold
+with the hash stage and the receiver empty, which delays the operation at
+the address stage but is not counted. With random keys at full rate no
+cycle is held.
 
 Requests on one flow, set, bank or table word
 ---------------------------------------------
@@ -357,8 +388,16 @@ is asserted every state register clears: all paths become disabled, the
 event FIFO, the write-back queue, the receiver and the cursor empty, and the
 counters clear. The stall count, STATE[12] and a waiting WALK_STALLED event
 clear too. When reset ends the block writes zero into every row of all
-20 macros, which takes 256 cycles. Throughout reset and clearing
-``req_credit``, ``rsp_valid`` and ``evt_valid`` are low and ``evt_ready`` is
-ignored. Requests in flight at a reset are dropped without a result. The
-first credit appears 259 cycles after the first cycle with ``rst_n`` high,
-and a request may be sent in the cycle after it.
+20 macros, which takes 256 cycles.
+
+Because ``rst_n`` passes two registers before the internal reset acts, the
+block works on in the first two cycles with ``rst_n`` low. Requests in
+flight may still be answered then, with correct results, and credits and
+events may still leave, with ``evt_ready`` taken as usual. From the third
+cycle with ``rst_n`` low until the first credit, ``req_credit``,
+``rsp_valid`` and ``evt_valid`` are low and ``evt_ready`` is ignored, and
+the requests still in flight are dropped without a result. While ``rst_n``
+is low the sender holds its credit count at zero, and the result and event
+consumers ignore the ports. The first credit appears 259 cycles after the
+first cycle with ``rst_n`` high, and a request may be sent in the cycle
+after it.

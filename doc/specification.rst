@@ -191,7 +191,11 @@ Walk end
 The walk ends when every bucket has been issued and every such operation has
 left UPDATE, so every stamp is in a MATCH register, the queue or the macro.
 The cursor then clears ``migrating``. Requests that read ``migrating`` as 1 are
-still in flight, and each carries that bit to OUT. The walk-complete event
+still in flight, and each carries that bit to OUT. So do the BUSY answers
+that the hash stage decides from the walk being active: a MEMBER_WRITE into
+the walking path's old table within its range, and a MIGRATE refused while
+the walk is active. A MIGRATE refused only because the event waits does not
+carry the bit, so MIGRATE polls cannot hold the event back. The walk-complete event
 enters the event FIFO no earlier than the cycle after ``migrating`` clears,
 once no request that carries the bit is left in the HASH, ADDR to UPDATE or
 OUT registers, and the FIFO has space. Until then a MIGRATE answers BUSY.
@@ -761,7 +765,9 @@ Logic
 ~~~~~
 
 - The cursor's progress counter already counts a bucket one cycle after its
-  issue or lookup stamp. That one-cycle strobe is the advance.
+  issue or lookup stamp. That one-cycle strobe is the advance. The counter
+  clears when the hash stage accepts a MIGRATE, the cycle in which STATE
+  switches to the new walk, about six cycles before the cursor starts.
 - The walk state holds a 12-bit stall count, cleared by every advance and
   whenever no walk is active, and counting every other cycle. The walk is
   stalled in a cycle without an advance in which the count is 4,095 and

@@ -110,8 +110,10 @@ SIGNOFF PASS for both, and the own clock tree check failed on both.
 | Latency, lookup rate, walk | 9 cycles, one a cycle, 8,000 cycles | 9, 100%, 3,912 | 9, 100%, 3,912 | 9, 100%, 3,912 | the same RTL | bench, sign-off |
 | Cells | about 48,000 | 47,345 synthesized, 77,757 placed | 47,345 synthesized, 76,124 placed | 47,345 synthesized, 75,033 placed | 47,345 synthesized, 76,084 placed (flow) | sign-off size, flow report |
 
-The power and IR figures rest on the macros' typical-only Liberty and the
-specification's macro powers, so they are estimates.
+The setup, hold, power and IR figures rest on the macros' typical-only
+Liberty (every path into or out of a macro is timed on its one typical
+view) and, for power and IR, on the specification's macro powers, so they
+are estimates.
 
 Open, each with its record:
 
