@@ -85,6 +85,7 @@ SECTION_4_3_hold_repair = HOLD REPAIR
 SECTION_5_1_global_route = GLOBAL ROUTING
 SECTION_5_2_detail_route = DETAILED ROUTING
 SECTION_6_0_eco = ECO
+SECTION_6_0_hold_trim = HOLD TRIM
 SECTION_6_1_vt_recovery = VT RECOVERY
 SECTION_6_1_finish = FINISH
 SECTION_6_2_handoff = HANDOFF
@@ -135,7 +136,8 @@ $(eval $(call layout_stage,4_3_hold_repair,4_2_scan_restitch.odb,flow/legalize.t
 $(eval $(call layout_stage,5_1_global_route,4_3_hold_repair.odb,flow/legalize.tcl $(TRUNK_HOOK),$(BEHIND_TREE)))
 $(eval $(call layout_stage,5_2_detail_route,5_1_global_route.odb,$(TRUNK_HOOK),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_0_eco,5_2_detail_route.odb,flow/legalize.tcl flow/scan_links.tcl flow/clock_balance.tcl $(EXTRACTION),$(BEHIND_TREE)))
-$(eval $(call layout_stage,6_1_vt_recovery,6_0_eco.odb,$(EXTRACTION),$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_0_hold_trim,6_0_eco.odb,$(EXTRACTION),$(BEHIND_TREE)))
+$(eval $(call layout_stage,6_1_vt_recovery,6_0_hold_trim.odb,$(EXTRACTION),$(BEHIND_TREE)))
 $(eval $(call layout_stage,6_1_finish,6_1_vt_recovery.odb,,$(BEHIND_TREE)))
 
 # REPORTS
@@ -144,7 +146,7 @@ $(REPORT_DIR)/3_5_%_timing.rpt: $(call stamp,flow/3_5_timing_report.tcl flow/ope
 	MODE=$* STAGE=3_5_timing_report PREVIOUS=$(BUILD)/3_4_detail_place.odb $(LAYOUT) -log $(LOG_DIR)/3_5_$*_timing_report.log flow/3_5_timing_report.tcl > /dev/null 2>&1 || (tail -20 $(LOG_DIR)/3_5_$*_timing_report.log; exit 1)
 
 # Each stage from the tree on is reported in both modes, at both corners, from its own checkpoint.
-ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_hold_repair 5_1_global_route 5_2_detail_route 6_0_eco 6_1_vt_recovery 6_1_finish
+ROUTE_STAGES = 4_1_cts 4_2_scan_restitch 4_3_hold_repair 5_1_global_route 5_2_detail_route 6_0_eco 6_0_hold_trim 6_1_vt_recovery 6_1_finish
 ROUTE_REPORTS = $(foreach stage,$(ROUTE_STAGES),$(foreach mode,func shift,$(REPORT_DIR)/$(stage)_$(mode)_summary.txt))
 route-report: $(ROUTE_REPORTS)
 

@@ -187,6 +187,9 @@ set route_iterations 64
 set eco_setup_margin 12.0        ;# the specification's +10 ps goal and the flow's 2.1 ps optimism of release 1.2
 set eco_rounds 3
 
+# HOLD TRIM
+set trim_hold_allowance 3.0     ;# ps over the hold margin at FF for the rerouted wire of a removed buffer
+
 # VT RECOVERY
 # SLVT cells with setup slack to spare are swapped for the LVT cell of the same outline. Every path
 # through a swapped cell keeps the ECO's setup margin, and hold at FF keeps the repair's margin.
