@@ -256,11 +256,12 @@ VIEW_CHECK_ARGS = --rtl rtl/$(DESIGN).sv --interface doc/interface.rst --lef $(H
   --checksums $(VIEW_CHECKSUMS) $(foreach file,$(HANDOFF_FILES),--view $(file))
 
 # The published checksums of the views, written by the view-checksums target from the release
-# build and committed with it: release 1.3 for the builder's tree, and the drawn trunk's trial 12
-# of runs/clock_distribution.rst for the trunk. Release 1.3's earlier builds keep theirs in
-# runs/views_1_3_first.sha256 and runs/views_1_3_second.sha256, and releases 1.1 and 1.2 in
-# runs/views_1_1.sha256 and runs/views_1_2.sha256 (built from commit 971f8df).
-VIEW_CHECKSUMS_builder = runs/views_1_3.sha256
+# build and committed with it: release 1.4 for the builder's tree, and the drawn trunk's trial 12
+# of runs/clock_distribution.rst for the trunk, built from release 1.3's RTL. Release 1.3 keeps
+# its builds' checksums in runs/views_1_3.sha256 (third), runs/views_1_3_first.sha256 and
+# runs/views_1_3_second.sha256, and releases 1.1 and 1.2 in runs/views_1_1.sha256 and
+# runs/views_1_2.sha256 (built from commit 971f8df).
+VIEW_CHECKSUMS_builder = runs/views_1_4.sha256
 VIEW_CHECKSUMS_trunk = runs/views_trunk.sha256
 VIEW_CHECKSUMS = $(VIEW_CHECKSUMS_$(CLOCK_DISTRIBUTION))
 
