@@ -609,7 +609,14 @@ layout and the drawn trunk stays buildable for its record.
   the drawn trunk's trials 13 and 14, which the balance's rounds measure
   again but a single padding step does not. The bank channels' write
   registers are clocked 21 ps after the target, by the tree stage's balance.
-  The ECO keeps 12 ps of setup margin and the Vt recovery follows it. Before
+  The ECO keeps 12 ps of setup margin. A hold trim stage then removes hold
+  buffers right before an endpoint that misses that margin, where hold at
+  FF keeps the repair's margin and 3 ps more without them, because hold
+  repair runs before routing and before the tree's final latencies. The Vt
+  recovery follows. These three stages time the ports against their
+  budgets plus 5 ps, because sign-off's port reference, the register
+  nearest the mean arrival over its own corners, can differ from the
+  flow's (3.3 ps later on release 1.4's first build). Before
   those runs the specification expected about
   1.2 mW from the gate sizing, 1.0 mW from the delay cells, 0.15 mW from
   the Vt recovery and a cost of 0.1 to 0.3 mW for the margin. Measured at

@@ -32,6 +32,7 @@ proc extracted_parasitics {spef} {
 # The kit has one set of extraction rules, and each corner reads the same SPEF.
 extracted_parasitics $build/6_0_eco_before.spef
 read_sdc constraints/$mode.sdc
+source flow/port_margin.tcl
 report_worst_slack -max
 report_worst_slack -min
 
@@ -186,6 +187,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   # RESULT
   extracted_parasitics $build/6_0_eco_round$round.spef
   read_sdc constraints/$mode.sdc
+  source flow/port_margin.tcl
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -8,6 +8,7 @@ proc extracted_parasitics {spef} {
     read_spef -corner $corner $spef
   }
   read_sdc constraints/$mode.sdc
+  uplevel #0 source flow/port_margin.tcl
 }
 
 # Arrival of a path point at a pin of the given cell, or an empty string

@@ -114,6 +114,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 read_sdc constraints/$mode.sdc
+source flow/port_margin.tcl
 
 # FIGURES BEFORE
 set setup_before [setup_slack]
@@ -130,6 +131,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 set shift_setup_before [setup_slack]
 set shift_hold_before [hold_slack]
 read_sdc constraints/$mode.sdc
+source flow/port_margin.tcl
 
 # CANDIDATES
 set counts [dict create slvt 0 tree 0 dont_touch 0 no_twin 0 dont_use 0 outline 0 eligible 0]
@@ -335,6 +337,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 read_sdc constraints/$mode.sdc
+source flow/port_margin.tcl
 set setup_after [setup_slack]
 set hold_after [hold_slack]
 set problems {}
@@ -368,6 +371,7 @@ if {$shift_hold_after < min($recovery_hold_margin, $shift_hold_before)} {
   lappend problems [format "shift hold slack %.2f ps at the fast corner" $shift_hold_after]
 }
 read_sdc constraints/$mode.sdc
+source flow/port_margin.tcl
 
 # FIGURES
 # Power takes the default activity at SS, so it is an estimate without the workload's activity.

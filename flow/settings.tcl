@@ -185,6 +185,7 @@ set route_iterations 64
 
 # ECO
 set eco_setup_margin 12.0        ;# the specification's +10 ps goal and the flow's 2.1 ps optimism of release 1.2
+set port_setup_margin 5.0        ;# sign-off's later port reference, 3.3 ps on release 1.4's first build
 set eco_rounds 3
 
 # HOLD TRIM
