@@ -8,11 +8,13 @@ give what the top needs to place, connect, time and verify it.
 Views
 -----
 
-Release 1.3 has release 1.2's function and pins, built from synthesis with
-the flow's default clock distribution. ``make handoff`` writes its views
-into ``build/mesolite_spr/handoff/``. The figures below are those of release
-1.3's third build unless they name another build or release. The ``clk`` pin stays where releases
-1.1 and 1.2 have it. The drawn trunk, which the flow builds only when its
+Release 1.4 has release 1.2's pins and release 1.3's function with two
+mends of the walk status and walk-end order (interface notes, Status
+registers and Migration), built from synthesis with the flow's default
+clock distribution. ``make handoff`` writes its views into
+``build/mesolite_spr/handoff/``. The figures below are those of release 1.4
+unless they name another build or release. The ``clk`` pin stays where
+releases 1.1 to 1.3 have it. The drawn trunk, which the flow builds only when its
 settings ask for it, moves the pin below the south member table; no release
 has that position.
 
@@ -107,21 +109,21 @@ Clock
 - One clock, ``clk``, at 889 ps. The top delivers it to the south-edge pin.
   Scan shift runs on the same pin at 10 ns.
 - Insertion delay from the ``clk`` pin to the registers, as a mean arrival
-  in the sign-off run of release 1.3's third build: 414.8 ps at SS, 318.7
-  ps at TT and 265.9 ps at FF (second build 409.5, 313.7 and 261.2 ps;
+  in the sign-off run of release 1.4: 408.5 ps at SS, 313.2 ps at TT and
+  261.1 ps at FF (release 1.3's third build 414.8, 318.7 and 265.9 ps;
   release 1.2 386.9, 296.5 and 247.3 ps). The top balances its own tree to
   these figures. The timing views carry the same latency in their arcs.
-- The registers on port paths lie within 15.1 ps of their mean arrival at
-  SS and 9.5 ps at FF (second build 18.0 and 23.1 ps, release 1.2 43.0 ps),
-  which is what the port budgets count from.
-- Inside the block the register arrivals span 84.7 ps at SS and 60.7 ps at
+- The registers on port paths lie within 25.2 ps of their mean arrival at
+  SS and 17.3 ps at FF (release 1.3's third build 15.1 and 9.5 ps, release
+  1.2 43.0 ps), which is what the port budgets count from.
+- Inside the block the register arrivals span 76.2 ps at SS and 57.6 ps at
   FF (own clock check, against budgets of 50 and 30 ps that are not met).
   About 21 ps of the span is a deliberate skew: the bank channels' write
   registers are clocked that much after the balance target. The macros'
-  clock pins arrive 52.0 ps at SS and 36.9 ps at FF before the registers'
+  clock pins arrive 47.7 ps at SS and 35.6 ps at FF before the registers'
   mean, against 48 to 60 and 28 to 36 ps (see the specification's clock
-  budgets), so the FF lead is 0.9 ps over its band and above the 28 ps that
-  the macros' hold needs. Setup and hold pass at sign-off at every corner
+  budgets), so the SS lead is 0.3 ps under its band and the FF lead above
+  the 28 ps that the macros' hold needs. Setup and hold pass at sign-off at every corner
   with these arrivals.
 - The ``clk`` pin stays where release 1.2 has it.
 
@@ -144,9 +146,8 @@ Power
 
 - Supplies ``VDD`` (0.7 V nominal) and ``VSS``, on the M7 straps above.
 - The block's power at its workload, and its static IR drop with the grid fed
-  at its M7 straps, from the sign-off run of release 1.3's third build:
-  122.6 mW at TT, of which 100.2 mW the macros, and a worst static drop of
-  0.91% (6.4 mV, VSS).
+  at its M7 straps, from the sign-off run of release 1.4: 122.2 mW at TT,
+  of which 100.2 mW the macros, and a worst static drop of 0.92% (6.4 mV).
 - The specification's limit of 3% per rail is shared between the levels,
   since their drops add. The block's own drop leaves about 2.2% of the 3% to
   the top's grid and bumps.
@@ -198,7 +199,7 @@ What rests on estimates
 Known limits
 ------------
 
-- The block has SIGNOFF PASS for releases 1.1, 1.2 and 1.3 (release
+- The block has SIGNOFF PASS for releases 1.1 to 1.4 (release
   notes). None is signed off in full, since the own
   clock tree check misses its budgets. The README
   and ``signoff/pending`` list what is open.

@@ -1,9 +1,10 @@
 Release notes
 =============
 
-Release 1.3, in its third build, is built from the main line at commit
-8e3a758, and its sign-off is SIGNOFF PASS with both release goals met
-(below). Releases 1.1 and
+Release 1.4 is built from the main line at commit 9494609, and its
+sign-off is SIGNOFF PASS with both release goals met (below). Release 1.3, in its third build, is built
+from commit 8e3a758, where its sign-off was SIGNOFF PASS with both release
+goals met. Releases 1.1 and
 1.2 are built from commit 971f8df, where ``make signoff``
 rebuilds release 1.1 from synthesis and release 1.2 as an ECO on its routed
 database, and signs off both. They were signed off with only the limits file
@@ -18,6 +19,155 @@ The view check passed on both layouts, so every published checksum below
 repeats, the SPEFs included. The own scan-shift, four-state, SLVT, outline,
 floorplan and walk-gap checks passed, and the clock tree check failed on
 both with the figures given below.
+
+Release 1.4
+-----------
+
+Release 1.4 of Mesolite-SPR mends two faults of release 1.3 at the ports,
+in the migration walk's status and in the order of its walk-complete event.
+The layout is a new run from synthesis with release 1.3's flow and two
+additions to its routed stages.
+
+- STATE[11:0] clears when the hash stage accepts a MIGRATE, in the cycle in
+  which STATE[31] and [29:23] switch to the new walk. Release 1.3 cleared
+  it about six cycles later, so status reads in between showed the last
+  walk's count.
+- A MEMBER_WRITE refused BUSY by the walking path's range, and a MIGRATE
+  refused BUSY while the walk is active, carry the migrating bit, so the
+  walk's WALK_DONE follows their answers. In release 1.3 such answers could
+  arrive after the event. A MIGRATE refused only because the event waits
+  is not held back by the event.
+- Every other result, answer, event and credit, and its timing, is as in
+  release 1.3. The interface document also states, without a change to the
+  RTL, what the ports show at reset entry, which held cycles BUBBLES
+  counts, MIGRATE's ERROR precedence, STATE outside a walk, a set overflow
+  at a full FIFO in a pop cycle, and the traffic that lets a stalled walk
+  move.
+
+Build
+~~~~~
+
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` on a clean clone of commit
+9494609, with an empty build folder and the lock beside it, rebuilds the
+release from synthesis, signs it off with ``--record`` and runs the own
+checks. The views repeat their checksums only at 7 threads. No ECO script
+or netlist patch was written for this release.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=7 SIGNOFF_JOBS=8`` as one command on a clean clone of
+9494609 (build/ an empty link under ``/var/cache``, the lock beside it)
+gave **SIGNOFF PASS**: 28 checks passed, and the goals check passed on
+both release goals, setup +11.99 ps against +10 ps and power 122.24 mW
+against 123.5 mW. Frozen, antenna, rebuilt, levels, faults and record were
+not applicable; record wrote 15 figures to ``runs/signoff.csv``. Hold is
++10.45 ps at FF, shift setup +7.34 ns, clock-pin slew 39.5 ps at TT, port
+register skew 25.2 ps at SS in ``func`` (17.3 ps at FF), IR drop 0.92% (6.4 mV), clock
+power 8.48 mW and leakage 2.83 mW. The layout repeated every view checksum
+of the build in ``runs/release_1_4.rst``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2081 s
+   PASS  clocks       10 of 10 items passed, 6148 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks
+~~~~~~~~~~
+
+============== ===============================================================================================================
+Check          Result on release 1.4
+============== ===============================================================================================================
+SLVT share     PASS, 10.1%
+Outline        PASS, 309.204 x 207.120 um, 1.49:1
+Clock tree     FAIL, span 76.2 ps at SS and 57.6 ps at FF, insertion max 477.8 and 310.3 ps, macro lead 47.7 and 35.6 ps; open
+Trunk rule     FAIL, 180 of 180 rule nets TAPER (known weaknesses); the bad case fails and the good one passes as they must
+Floorplan      PASS on the final DEF, eight chains of 1,833 flops
+Scan shift     PASS, eight chains
+Four-state     PASS on the RTL and the routed netlist
+Walk gap       PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``; fails on ``hot_bank`` as it must
+Walk order     PASS, four cases; all four fail on the RTL before the fix, as they must
+Hand-off views PASS against ``runs/views_1_4.sha256``
+Mutant proofs  PASS for both survivors; the bad mutant and the step without lemmas fail as they must
+============== ===============================================================================================================
+
+The own checks then passed but for the clock tree check and ``make
+trunk-rule``, so make exited non-zero for those two reasons alone.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- RTL: the two mends above (commit ed8384d), in the cursor, the core, the
+  hash stage and the top level.
+- Bench: ``tests/walk_order`` with four port-level cases of the two
+  faults, run by ``make ci`` and among the own checks, and
+  ``walk-order-bad``, which fails all four on the RTL before the mend.
+- Flow: a hold trim stage after the routed ECO removes hold buffers right
+  before an endpoint that misses the ECO's setup margin where hold at FF
+  keeps its margin and 3 ps more, and the ECO, the hold trim and the Vt
+  recovery time the ports against their budgets plus 5 ps, since
+  sign-off's port reference register can arrive later than the flow's
+  (``runs/release_1_4.rst``).
+
+======================= ==================== ====================
+Figure                  Release 1.3, third   Release 1.4
+======================= ==================== ====================
+Setup at SS, ``func``   +11.3 ps             +12.0 ps
+Hold at FF              +10.0 ps             +10.4 ps
+Power at the workload   122.6 mW             122.2 mW
+Clock power             8.8 mW               8.5 mW
+Leakage                 2.84 mW              2.83 mW
+Register span SS / FF   84.7 / 60.7 ps       76.2 / 57.6 ps
+Latest register SS / FF 496.2 / 318.3 ps     477.8 / 310.3 ps
+Macro lead SS / FF      52.0 / 36.9 ps       47.7 / 35.6 ps
+Hold buffers            1,156                2,097
+SLVT share              10.5%                10.1%
+Synthesized cells       47,345               46,905
+Placed cells            75,033               75,001
+Cell area               12,088 um2           12,033 um2
+Die                     309.420 x 207.120 um 309.204 x 207.120 um
+Global-route overflow   41 edges             69 edges
+======================= ==================== ====================
+
+Views
+~~~~~
+
+The views are in ``build/mesolite_spr/handoff/`` of the release build. None
+of them is committed. Checksums of the release build, also in
+``runs/views_1_4.sha256``:
+
+================================ ============ ================================================================
+File                             Size (bytes) sha256
+================================ ============ ================================================================
+``mesolite_spr.gds``             210,244,620  665c33156be73911bee1278183c8c2478c844b666e729c4b114040cb8bc63745
+``mesolite_spr.lef``             3,803,022    2d6624f02a83369c4e02bfbe93dce7fe57bb9d4759b9a0ec78ce67de75b3c2e5
+``mesolite_spr.v``               10,055,579   3a1ebfdf7bfc6d7eb878d3077e6ef15e1624884e2cbdc9c6cdd7f826c3ea6fd1
+``mesolite_spr_slow.lib``        625,988      f25b68ee81ffe6a36181871a0204111305b29e84314163e326278ac58964355e
+``mesolite_spr_typical.lib``     631,541      3237c8a946e9eda96b624886a2fc058dfb044d56a581f69a0265a796b8adb093
+``mesolite_spr_fast.lib``        612,233      118f5413107a620cbcd897d7b1d0c598a9b88d5ab477e7f9ffb1d28052886f8e
+``mesolite_spr_slow.spef``       230,751,873  8de88ba692194e92b26aa77b754bdabcc98a2fd268a6f9cc8d3727b91ffbef1c
+``mesolite_spr_typical.spef``    230,751,873  8de88ba692194e92b26aa77b754bdabcc98a2fd268a6f9cc8d3727b91ffbef1c
+``mesolite_spr_fast.spef``       230,751,873  8de88ba692194e92b26aa77b754bdabcc98a2fd268a6f9cc8d3727b91ffbef1c
+``mesolite_spr_func.sdc``        58,895       8ab9cd8cee2f794ed5af9a9feda1a4c13ec5beaf07575208aaab8a09bf920744
+``mesolite_spr_shift.sdc``       58,855       30a5d94e216ed0eb549ff7b3b1c8b47232e4e6308a4a53056337622e6bcdd6ec
+``mesolite_spr_scan_chains.txt`` 732,769      eed17238a9d83d40817fa7529ff38a05dcdc8810418ffe7f11e5c603d6fec560
+================================ ============ ================================================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Those of release 1.3, with this build's clock figures in the own checks
+  above and in ``signoff/pending``.
+- Global-route overflow rose to 69 edges (release 1.3: 41); detailed
+  routing is clean.
+- The port margin covers the 3.3 ps by which sign-off's port reference
+  arrived later than the flow's on the first build. The offset depends on
+  the layout, and the flow does not measure it.
+- The drawn trunk's published checksums (``runs/views_trunk.sha256``) are
+  those of release 1.3's RTL, so with ``clock_distribution`` at ``trunk``
+  the view check fails on the main line until the trunk is built again.
 
 Release 1.3
 -----------

@@ -679,6 +679,15 @@ Verification
   ``clear_done`` qualifier (``hash_valid`` cannot be set while clearing
   runs) and the reset term of one copy register's clock gate (the register
   is always written before it is read).
+- The locked bench does not send the cases of the walk status and
+  walk-end order, so a bench of its own (``tests/walk_order``) drives the
+  ports with four directed cases. It reads STATE in every cycle after the
+  MIGRATE of a second path, once after a walk of 32 buckets and once after
+  one of 2,048, and checks that the count starts at zero and never falls.
+  It sends MEMBER_WRITEs into the migrating path's old table, and MIGRATEs
+  of another path alternated with status reads, and checks that no BUSY
+  answer given while the walk was active arrives at or after its
+  WALK_DONE. With the RTL before the fix all four cases fail.
 - The project's own scripts cover a scan shift through every chain, a
   four-state simulation in which no control output is unknown after reset,
   the SLVT share, utilization, clock skew and insertion delay, and the

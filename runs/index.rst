@@ -73,6 +73,11 @@ power P8 (taps at 55)    2b5fda0  routed      +2.8     0          +10.2 FF   36 
 release_signoff (1.3)    2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
 release 1.3, main line   2b5fda0  sign-off    +11.2    0          +10.1      44       0     12,216 um2
 release_signoff (1.3c)   2b5fda0  sign-off    +11.3    0          +10.0      41       0     12,088 um2
+1.4 first build          ed8384d  routed      +9.2     0          +10.4 FF   69       0     12,030 um2
+1.4 first build (slack)  ed8384d  sign-off    +5.9     0          +10.4      69       n/a   n/a
+1.4 hold trim            ed8384d  routed      +11.8    0          +10.4 FF   69       0     n/a
+1.4 port margin          ed8384d  routed      +12.0    0          +10.4 FF   69       0     12,030 um2
+release_signoff (1.4)    ed8384d  sign-off    +12.0    0          +10.4      69       0     12,033 um2
 ======================== ======== =========== ======== ========== ========== ======== ===== ============
 
 Records: ``descriptor_count.rst`` (``PATHS`` at the first synthesis),
@@ -108,7 +113,10 @@ builds the same tree from the main line's scripts), and its ``make signoff`` on 
 is P3's, the row after it ``make signoff`` on a clean clone of the main
 line's commit c5fd919, which builds the same layout, and the last row the
 third build's ``make signoff`` on a clean clone of commit 0b18edd, whose
-layout is P7's; sign-off ran ``--only
+layout is P7's; ``release_1_4.rst`` has release 1.4's first build (the flow
+of ed8384d), the hold trim (commit 4edf822) and the port margin (commit
+9494609) run from that build's routed database, and the release's ``make
+signoff`` on a clean clone of 9494609; sign-off ran ``--only
 slack,power,clocks,electrical`` on P1 to P3 and P7, on P6 until its clocks
 check was stopped, and on the split run S (branch ``rel13-split``, commit 2d3938a). Figures of the sign-off rows are the
 sign-off command's, those of the global-route rows the flow's global-route
