@@ -119,22 +119,22 @@ four-state on the RTL and the routed netlist, walk gap (12 and 13 cycles),
 walk order, the view check against ``runs/views_1_4.sha256`` and both
 mutant proofs, with every bad case failing as it must.
 
-=========================== ================== ================== ==================
+=========================== ================== =================== ==================
 Figure                      Release 1.3, third First build (slack) Release 1.4
-=========================== ================== ================== ==================
-Setup at SS, ``func``       +11.27 ps          +5.86 ps           +11.99 ps
-Hold at FF                  +10.0 ps           +10.45 ps          +10.45 ps
-Power at the workload       122.58 mW          122.24 mW          122.24 mW
-Clock power                 8.77 mW            8.48 mW            8.48 mW
-Leakage                     2.84 mW            2.84 mW            2.83 mW
-Port register skew (SS)     15.1 ps            not run            25.2 ps
-IR drop                     0.91%              not run            0.92%
-Register span SS / FF       84.7 / 60.7 ps     not run            76.2 / 57.6 ps
-Latest register SS / FF     496.2 / 318.3 ps   not run            477.8 / 310.3 ps
-Macro lead SS / FF          52.0 / 36.9 ps     not run            47.7 / 35.6 ps
-Hold buffers (flow report)  1,156              2,101              2,097
-Synthesized / placed cells  47,345 / 75,033    46,905 / n/a       46,905 / 75,001
-=========================== ================== ================== ==================
+=========================== ================== =================== ==================
+Setup at SS, ``func``       +11.27 ps          +5.86 ps            +11.99 ps
+Hold at FF                  +10.0 ps           +10.45 ps           +10.45 ps
+Power at the workload       122.58 mW          122.24 mW           122.24 mW
+Clock power                 8.77 mW            8.48 mW             8.48 mW
+Leakage                     2.84 mW            2.84 mW             2.83 mW
+Port register skew (SS)     15.1 ps            not run             25.2 ps
+IR drop                     0.91%              not run             0.92%
+Register span SS / FF       84.7 / 60.7 ps     not run             76.2 / 57.6 ps
+Latest register SS / FF     496.2 / 318.3 ps   not run             477.8 / 310.3 ps
+Macro lead SS / FF          52.0 / 36.9 ps     not run             47.7 / 35.6 ps
+Hold buffers (flow report)  1,156              2,101               2,097
+Synthesized / placed cells  47,345 / 75,033    46,905 / n/a        46,905 / 75,001
+=========================== ================== =================== ==================
 
 Sign-off's figures for release 1.4 are in ``runs/signoff.csv``. The clock
 figures are the own clock check's on the final DEF and the flow's
