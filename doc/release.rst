@@ -90,11 +90,11 @@ Four-state     PASS on the RTL and the routed netlist
 Walk gap       PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``; fails on ``hot_bank`` as it must
 Walk order     PASS, four cases; all four fail on the RTL before the fix, as they must
 Hand-off views PASS against ``runs/views_1_4.sha256``
-Mutant proofs  PASS for both survivors; the bad mutant and the step without lemmas fail as they must
+Mutant proofs  PASS for both survivors (626 s and 1,915 s in the prover); the bad mutant fails as it must; the step without lemmas had not ended when these notes were written
 ============== ===============================================================================================================
 
-The own checks then passed but for the clock tree check and ``make
-trunk-rule``, so make exited non-zero for those two reasons alone.
+The own checks that had ended passed but for the clock tree check and
+``make trunk-rule``.
 
 Changes since 1.3
 ~~~~~~~~~~~~~~~~~
@@ -226,8 +226,8 @@ stage.
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS mesolite_spr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks then passed but for the clock tree check and ``make
-trunk-rule``, so make exited non-zero for those two reasons alone.
+The own checks that had ended passed but for the clock tree check and
+``make trunk-rule``.
 
 Own checks
 ~~~~~~~~~~
@@ -244,7 +244,7 @@ Scan shift     PASS, eight chains
 Four-state     PASS on the RTL and the routed netlist
 Walk gap       PASS, 12 cycles in ``workload`` and 13 in ``heavy_write``; fails on ``hot_bank`` as it must
 Hand-off views PASS against ``runs/views_1_3.sha256``
-Mutant proofs  PASS for both survivors; the bad mutant and the step without lemmas fail as they must
+Mutant proofs  PASS for both survivors (626 s and 1,915 s in the prover); the bad mutant fails as it must; the step without lemmas had not ended when these notes were written
 ============== ===============================================================================================================
 
 Changes since 1.2

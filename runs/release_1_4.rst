@@ -117,7 +117,10 @@ check and ``make trunk-rule`` (180 rule nets, all 6,024 entries TAPER),
 as on release 1.3: SLVT 10.1%, outline 1.49:1, floorplan, scan shift,
 four-state on the RTL and the routed netlist, walk gap (12 and 13 cycles),
 walk order, the view check against ``runs/views_1_4.sha256`` and both
-mutant proofs, with every bad case failing as it must.
+mutant proofs (626 s and 1,915 s in the prover), and every bad case that
+had run failed as it must. The chip-enable step without its lemmas (part
+of ``make mutant-proofs-bad``) had not ended when this record was written,
+so make's exit status is not recorded here.
 
 =========================== ================== =================== ==================
 Figure                      Release 1.3, third First build (slack) Release 1.4

@@ -37,9 +37,11 @@ under `/var/cache`, the lock beside it) gave
 among them (setup +11.99 ps, power 122.24 mW), and the view check repeated
 every published checksum. The own checks passed but for the clock tree
 check (span, latest register and the SS macro lead, below) and `make
-trunk-rule` (the builder's 180 rule nets, all TAPER), with every bad case
-failing as it must, so make exited non-zero for those two reasons alone
-and the release is not signed off in full. `runs/signoff.csv` holds that run's
+trunk-rule` (the builder's 180 rule nets, all TAPER), and every bad case
+that had run failed as it must. The last own check, the chip-enable step
+without its lemmas in `make mutant-proofs-bad`, was still running when
+these records were written, so make's exit status is not recorded; the
+release is not signed off in full for the two failing checks. `runs/signoff.csv` holds that run's
 recorded figures for `mesolite_spr`. CI passed on a clean clone of commit
 107a0a8 (19 min at 4 threads beside the release run, empty HOME); the
 commits after it change only documents and recorded figures.
